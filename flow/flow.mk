@@ -29,12 +29,16 @@ define run
 	  if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/$(1).log; fi; exit $$status
 endef
 
-.PHONY: flow-synth flow-floorplan flow-scan flow-pdn flow-place flow-groute flow-ir flow-image \
+.PHONY: flow-synth flow-cts flow-grt flow-route flow-final flow-floorplan flow-scan flow-pdn flow-place flow-groute flow-ir flow-image \
         flow-sources flow-check flow-check-fault flow-ci FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
 flow-synth: $(FLOW_DIR)/synth.v
+flow-cts: $(FLOW_DIR)/cts.odb
+flow-grt: $(FLOW_DIR)/grt.odb
+flow-route: $(FLOW_DIR)/route.odb
+flow-final: $(FLOW_DIR)/final.gds
 flow-floorplan: $(FLOW_DIR)/floorplan.odb
 flow-scan: $(FLOW_DIR)/scan.odb
 flow-pdn: $(FLOW_DIR)/pdn.odb
@@ -81,6 +85,41 @@ $(FLOW_DIR)/place.key: $(FLOW_DIR)/pdn.odb FORCE
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 	$(call run,place,$(OPENROAD) -no_init -exit flow/place.tcl)
+
+# CLOCK TREES AND TIMING REPAIR
+$(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,$@,$< $(FLOW_SDC) flow/cts.tcl flow/corners.tcl flow/macros.tcl flow/report_units.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
+	$(call run,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+# GLOBAL ROUTE AND REPAIR
+$(FLOW_DIR)/grt.key: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,$@,$< $(FLOW_DIR)/cts.sdc flow/grt.tcl flow/corners.tcl flow/report_units.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/grt.odb: $(FLOW_DIR)/grt.key
+	$(call run,grt,$(OPENROAD) -no_init -exit flow/grt.tcl)
+
+# DETAILED ROUTE
+$(FLOW_DIR)/drt.key: $(FLOW_DIR)/grt.odb FORCE
+	$(call stamp,$@,$< $(FLOW_DIR)/grt.sdc flow/drt.tcl flow/corners.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/drt.key
+	$(call run,drt,$(OPENROAD) -no_init -exit flow/drt.tcl)
+
+# FILL AND FINAL VIEWS
+$(FLOW_DIR)/finish.key: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$@,$< $(FLOW_DIR)/route.sdc flow/finish.tcl flow/corners.tcl $(FLOW_COMMON))
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.key
+	$(call run,finish,$(OPENROAD) -no_init -exit flow/finish.tcl)
+
+GDS_LEFS = $(shell cd flow && tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source settings.tcl; puts [concat $$tech_lef [cell_lefs]]' 2>/dev/null)
+GDS_CELLS = $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(call run,gds,$(PYTHON_EXE) -c 'import klayout' >/dev/null && klayout -zz -rd in_def=$(FLOW_DIR)/final.def -rd design=skr \
+	  -rd lefs="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" -rd out_gds=$@ -r flow/gds.py)
 
 # CHECKS
 # The floorplan and scan targets, held on the floorplan and on the placed database.

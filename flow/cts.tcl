@@ -1,0 +1,125 @@
+source [file dirname [info script]]/settings.tcl
+set out $::env(FLOW_DIR)
+set_thread_count $threads
+
+source $platform_dir/liberty_suppressions.tcl
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/macros.tcl
+read_db $out/place.odb
+source $platform_dir/setRC.tcl
+read_sdc $::env(FLOW_SDC)
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# MACRO CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks them well before the flops
+# beside them. Their clock pins leave the root net here and join the nearest register leaf after.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] ne "CLOCK"} continue
+    set net [$pin getNet]
+    if {[$net getName] ne "clk"} { error "[$inst getName]/[[$pin getMTerm] getName] is not on the clk root net" }
+    lappend macro_clock_pins $pin
+    $pin disconnect
+  }
+}
+puts "CTS [llength $macro_clock_pins] macro clock pins held off the tree"
+
+# TREES
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+# Clock wires run on M5 and above, so the tree is estimated with M5's resistance, not the
+# platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# Each leaf buffer whose input traces back to the clk port through buffers alone is ungated.
+proc ungated_leaf {inst} {
+  set input [$inst findITerm A]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$input getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}] }
+    set driver NULL
+    foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set input [$driver findITerm A]
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  if {[ungated_leaf $inst]} { lappend leaves [list $inst {*}[$inst getLocation]] }
+}
+if {[llength $leaves] == 0} { error "no ungated leaf buffer found on the clk tree" }
+
+foreach pin $macro_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf inst x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} { set best $inst; set best_distance $distance }
+  }
+  set net [[$best findITerm Y] getNet]
+  $pin connect $net
+  puts [format "CTS %s/%s on %s, %.1f um from its leaf buffer" [[$pin getInst] getName] \
+    [[$pin getMTerm] getName] [$net getName] [microns $best_distance]]
+}
+
+# PORT BUDGETS ON THE TREE
+# With the tree built, the SDC measures the mean register arrival and counts port budgets from it.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "CTS after the tree"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# TIMING REPAIR
+# Setup first, then hold at both corners with a margin for the routed parasitics. fakeram
+# inputs need about 50 ps of hold, so repair may place several buffers per macro pin.
+set setup_margin 0
+set setup_tns_percent 20
+set hold_margin 10
+set hold_buffer_percent 8
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+puts "CTS after repair"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+foreach clock {clk cfg_clk} {
+  foreach corner {slow fast} {
+    puts [format "CTS insertion %s %s %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
+  }
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source [file dirname [info script]]/report_units.tcl
+puts "CTS [report_units $out/cts_units.rpt] failing endpoints, by unit in cts_units.rpt"
+
+write_db $out/cts.odb
+write_sdc -no_timestamp $out/cts.sdc

@@ -1,0 +1,24 @@
+source [file dirname [info script]]/settings.tcl
+set out $::env(FLOW_DIR)
+set_thread_count $threads
+
+source $platform_dir/liberty_suppressions.tcl
+source [file dirname [info script]]/corners.tcl
+read_db $out/grt.odb
+source $platform_dir/setRC.tcl
+read_sdc $out/grt.sdc
+set_propagated_clock [all_clocks]
+if {![grt::have_routes]} { error "grt.odb holds no global routes" }
+
+# DETAILED ROUTE
+set bottom_layer [lindex $signal_layers 0]
+set top_layer [lindex $signal_layers end]
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $out/drt_drc.rpt -output_maze $out/drt_maze.log -drc_report_iter_step 10 -verbose 1
+
+# ANTENNAS
+# The technology LEF gives no antenna rules, so the check is run for the record only.
+check_antennas -report_file $out/drt_antennas.rpt
+
+write_db $out/route.odb
+write_sdc -no_timestamp $out/route.sdc

@@ -1,0 +1,51 @@
+source [file dirname [info script]]/settings.tcl
+set out $::env(FLOW_DIR)
+set_thread_count $threads
+
+source $platform_dir/liberty_suppressions.tcl
+source [file dirname [info script]]/corners.tcl
+read_db $out/cts.odb
+source $platform_dir/setRC.tcl
+read_sdc $out/cts.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+# Signals take M2 to M7 and clocks M4 to M7. A quarter of each layer is held back for the
+# detailed router, as the trial route of the placed design needed.
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_iterations 50 -verbose -congestion_report_file $out/grt_congestion.rpt
+estimate_parasitics -global_routing
+puts "GRT before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR ON ROUTES
+# The routes make wires longer than the placement estimate, so slew, setup and hold are
+# repaired again, and only the touched nets are routed anew.
+set setup_margin 0
+set hold_margin 5
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $out/grt_incremental_congestion.rpt
+estimate_parasitics -global_routing
+
+# REPORTS
+puts "GRT after repair"
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source [file dirname [info script]]/report_units.tcl
+puts "GRT [report_units $out/grt_units.rpt] failing endpoints, by unit in grt_units.rpt"
+
+write_db $out/grt.odb
+write_sdc -no_timestamp $out/grt.sdc
