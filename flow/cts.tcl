@@ -80,8 +80,10 @@ foreach pin $macro_clock_pins {
 # PORT BUDGETS ON THE TREE
 # With the tree built, the SDC measures the mean register arrival and counts port budgets from it.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file dirname [info script]]/balance.tcl
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 puts "CTS after the tree"

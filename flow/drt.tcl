@@ -11,10 +11,8 @@ set_propagated_clock [all_clocks]
 if {![grt::have_routes]} { error "grt.odb holds no global routes" }
 
 # DETAILED ROUTE
-set bottom_layer [lindex $signal_layers 0]
-set top_layer [lindex $signal_layers end]
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $out/drt_drc.rpt -output_maze $out/drt_maze.log -drc_report_iter_step 10 -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $out/drt_drc.rpt -output_maze $out/drt_maze.log -drc_report_iter_step 10 -verbose 1
 
 # ANTENNAS
 # The technology LEF gives no antenna rules, so the check is run for the record only.

@@ -107,8 +107,17 @@ proc stitch {index flops} {
     set net [output_net $inst]
   }
   set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net
+
+  # The RTL's tied-low output buffer would still carry the port's name in the netlist, so it goes.
+  if {$tied ne "NULL"} {
+    foreach pin [$tied getITerms] {
+      if {[$pin isOutputSignal]} { odb::dbInst_destroy [$pin getInst] }
+    }
+    if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
+  }
   puts "SCAN chain $index: [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/../flow/settings.tcl
 source [file dirname [info script]]/../flow/macros.tcl
 read_db $::env(CHECK_DB)
-# CHECK_STAGE is floorplan or place
+# CHECK_STAGE is floorplan, place or final
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
 set block [ord::get_db_block]
 set misses 0
@@ -39,6 +39,24 @@ if {$cells == 0} {
   miss [format "floorplan utilisation %.1f%%, target %.0f%%" [expr {100 * $utilisation}] [expr {100 * $core_utilisation}]]
 } elseif {$stage eq "place" && $utilisation > 0.70} {
   miss [format "placed utilisation %.1f%% leaves no room for the tree and hold repair" [expr {100 * $utilisation}]]
+} elseif {$stage eq "final" && $utilisation > 0.80} {
+  miss [format "final utilisation %.1f%% is above 80%%" [expr {100 * $utilisation}]]
+}
+
+# THRESHOLD VOLTAGE
+# SLVT may take at most a quarter of the standard cells, taps and fillers aside.
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} { miss "cell [$inst getName] is a $master, of no known flavour"; continue }
+  dict incr flavours $flavour
+}
+set logic [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
+if {$logic > 0} {
+  set slvt [expr {100.0 * [dict get $flavours SL] / $logic}]
+  puts [format "CHECK %s cells: %d LVT, %d RVT, %d SLVT (%.1f%% SLVT)" $stage [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] $slvt]
+  if {$slvt > 25.0} { miss [format "SLVT is %.1f%% of the cells, above 25%%" $slvt] }
 }
 
 # MACRO ROW
@@ -190,7 +208,7 @@ foreach net [$block getNets] {
 # SUPPLIES
 # The grid and its connections come after the floorplan, so only the placed database is held to them.
 set floating 0
-foreach inst [expr {$stage eq "place" ? [$block getInsts] : {}}] {
+foreach inst [expr {$stage in {place final} ? [$block getInsts] : {}}] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
     set net [$iterm getNet]
@@ -248,7 +266,7 @@ proc chain_step {net scan_out} {
   return [list [expr {[llength $found] ? [lindex $found 0] : "NULL"}] $reached]
 }
 
-if {$stage eq "place"} {
+if {$stage in {place final}} {
   set scan_flops {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL"} { dict set scan_flops [$inst getName] 0 }

@@ -1,5 +1,11 @@
-include = "signoff/skr.limits.toml"
+include = ["signoff/skr.limits.toml", "signoff/skr.power.toml"]
 design = "design.json"
+
+# cfg_clk rises on every other clk edge from the same root, so the two are timed together.
+related_clocks = [["clk", "cfg_clk"]]
+
+# About 100,000 cells flat: the gate-level runs and proofs need three times the tools' time-outs.
+patience = 3
 
 # The locked size is twice the planned 48,000 cells, so the synthesis bar is tightened back to
 # 1.5 times the plan.
@@ -43,3 +49,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
+
+# RESETS
+# In shift, test_mode bypasses both reset synchronisers, so the reset ports reach the registers
+# straight.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode selects the raw reset around the synchronisers; the tester holds it steady while shifting"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+reason = "both resets are asserted asynchronously by the NIC and released through two-stage synchronisers"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wstrb[1]", "csr_wstrb[2]", "csr_wstrb[3]"]
+reason = "address bits 1:0 are ignored, and CTRL, the only register that reads the strobes, has writable bits in byte 0 alone (interface description, Registers)"
