@@ -306,7 +306,7 @@ module skr_seq #(
   logic [31:0] tag_id [16];
   logic [1:0]  epoch_q;
   logic        reset_seen;
-  logic [8:0]  free_at_least;   // free tag count >= index
+  logic [6:0]  free_at_least;   // free tag count >= lookups at W plus index
 
   logic [15:0] tag_free;
   logic [15:0] tag_live;
@@ -491,7 +491,7 @@ module skr_seq #(
 
   // ARBITER
   logic       layout_missed;
-  logic [2:0] inflight;
+  logic [1:0] k1_lookups;
   logic       key_inv_request;
   logic       layout_inv_request;
   logic       key_clear_go;
@@ -501,19 +501,19 @@ module skr_seq #(
   logic       layout_inv_start;
   logic       layout_port_open;
 
-  assign inflight = 3'(key_k1.valid && key_k1.step == STEP_LOOKUP) +
-                    3'(key_w1.valid && key_w1.step == STEP_LOOKUP) +
-                    3'(layout_k1.valid && layout_k1.step == STEP_LOOKUP) +
-                    3'(layout_w1.valid && layout_w1.step == STEP_LOOKUP);
+  assign k1_lookups = 2'(key_k1.valid && key_k1.step == STEP_LOOKUP) +
+                      2'(layout_k1.valid && layout_k1.step == STEP_LOOKUP);
 
-  // The credit checks test the free count against inflight plus a small need through thresholds
-  // registered a cycle ahead, to keep a subtraction and a compare off the issue path. A count below
-  // inflight passes every check, as a wrapped difference would.
+  // The credit checks test the free count against the lookups in flight plus a small need through
+  // thresholds registered a cycle ahead, to keep a subtraction and a compare off the issue path.
+  // The lookups at W are known a cycle ahead, so the thresholds already include them and only the
+  // K1 lookups select here. A count below the lookups in flight passes every check, as a wrapped
+  // difference would.
   logic [4:1] avail_at_least;
 
   always_comb begin
     for (int n = 1; n <= 4; n++)
-      avail_at_least[n] = !free_at_least[4'(inflight)] || free_at_least[4'(inflight) + 4'(n)];
+      avail_at_least[n] = !free_at_least[3'(k1_lookups)] || free_at_least[3'(k1_lookups) + 3'(n)];
   end
 
   assign key_inv_request    = inv_valid && (inv_kind == KIND_KEY);
@@ -634,12 +634,14 @@ module skr_seq #(
                             avail_at_least[3'(key_cost) + 3'd1];
 
   // Translation misses from the lanes, one grant per cycle. A request is registered before its tag
-  // search, because a lane's request depends on its own compare with the fill of the same cycle;
-  // the grant then checks that the lane still asks. A lane is granted only in a cycle without a
-  // layout miss at the W stage.
+  // search, because a lane's request depends on its own compare with the fill of the same cycle.
+  // The lane drops its request when the PTC shows it the fill forwarded here a cycle earlier, so
+  // that compare is repeated here on registers and the grant and the tag write never wait for the
+  // lane. A lane is granted only in a cycle without a layout miss at the W stage.
   logic                 trans_any;
   logic [LANE_BITS-1:0] trans_lane;
   logic [31:0]          trans_id;
+  logic                 trans_filled;    // the picked lane sees its fill this cycle
   logic [15:0]          trans_match;
   logic                 trans_new_ok;
   logic                 trans_go;
@@ -647,12 +649,18 @@ module skr_seq #(
   logic [LANES-1:0]     trans_left;
   logic [LANE_BITS-1:0] trans_lane_all;
   logic [LANE_BITS-1:0] trans_lane_left;
+  logic [LANES-1:0]     trans_fill_hit;
 
   // The next request is picked both with and without this cycle's grant, and the late grant only
   // selects between the two, to keep the pick and the identifier mux off the tag search path.
   assign trans_left      = tmiss_valid & ~(LANES'(1) << trans_lane);
   assign trans_lane_all  = first_lane(tmiss_valid);
   assign trans_lane_left = first_lane(trans_left);
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      trans_fill_hit[l] = f1_translation && (f1_id == tmiss_id[l]);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -662,18 +670,30 @@ module skr_seq #(
   end
 
   always_ff @(posedge clk) begin
-    trans_lane <= trans_go ? trans_lane_left : trans_lane_all;
-    trans_id   <= trans_go ? tmiss_id[trans_lane_left] : tmiss_id[trans_lane_all];
+    trans_lane   <= trans_go ? trans_lane_left : trans_lane_all;
+    trans_id     <= trans_go ? tmiss_id[trans_lane_left] : tmiss_id[trans_lane_all];
+    trans_filled <= trans_go ? trans_fill_hit[trans_lane_left] : trans_fill_hit[trans_lane_all];
   end
 
-  assign trans_new_ok = avail_at_least[3'(key_cost) + 3'(lane_layout_go) + 3'd1];
-  assign trans_go     = trans_any && tmiss_valid[trans_lane] && !sweeping && !layout_missed &&
+  // A new tag is taken only if it leaves enough for every lookup that could issue this cycle,
+  // whether or not it does, so the grant does not wait for the lookup arbiter.
+  logic [2:0] trans_cost;
+
+  assign trans_cost   = ((queue_head_live || bypass_ready) ? 3'd2 :
+                         (lane_key_live || first_ready) ? 3'd1 : 3'd0) + 3'(lane_layout_live);
+  assign trans_new_ok = avail_at_least[trans_cost + 3'd1];
+  assign trans_go     = trans_any && !trans_filled && !sweeping && !layout_missed &&
                         ((|trans_match) || trans_new_ok);
   assign trans_alloc  = trans_go && !(|trans_match);
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
       tmiss_grant[l] = trans_go && (trans_lane == LANE_BITS'(l));
+  end
+
+  always_comb begin
+    if (rst_n && trans_any)
+      assert (tmiss_valid[trans_lane] == !trans_filled);
   end
 
   // KCC PORT
@@ -976,9 +996,10 @@ module skr_seq #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++)
       tag_state[i] <= tag_state_d[i];
-    free_at_least[0] <= 1'b1;
-    for (int k = 1; k < 9; k++)
-      free_at_least[k] <= rst_n && !both_rst && free_now_at_least[4'(claims) + 4'(k)];
+    for (int k = 0; k < 7; k++)
+      free_at_least[k] <= !rst_n ? (k == 0) :
+                          ((k1_lookups == 2'd0) && (k == 0)) ||
+                          free_now_at_least[4'(claims) + 4'(k1_lookups) + 4'(k)];
     tags_in_use <= 5'd16 - free_now;
   end
 
