@@ -650,11 +650,15 @@ module skr_seq #(
   logic [LANE_BITS-1:0] trans_lane_all;
   logic [LANE_BITS-1:0] trans_lane_left;
   logic [LANES-1:0]     trans_fill_hit;
+  logic [LANES-1:0]     trans_granted;
+  logic [LANES-1:0]     trans_asking;
 
   // The next request is picked both with and without this cycle's grant, and the late grant only
-  // selects between the two, to keep the pick and the identifier mux off the tag search path.
-  assign trans_left      = tmiss_valid & ~(LANES'(1) << trans_lane);
-  assign trans_lane_all  = first_lane(tmiss_valid);
+  // selects between the two, to keep the pick and the identifier mux off the tag search path. The
+  // grant leaves from a register, so its lane still asks in the cycle it is sent and is skipped.
+  assign trans_asking    = tmiss_valid & ~trans_granted;
+  assign trans_left      = trans_asking & ~(LANES'(1) << trans_lane);
+  assign trans_lane_all  = first_lane(trans_asking);
   assign trans_lane_left = first_lane(trans_left);
 
   always_comb begin
@@ -666,7 +670,7 @@ module skr_seq #(
     if (!rst_n)
       trans_any <= 1'b0;
     else
-      trans_any <= trans_go ? (|trans_left) : (|tmiss_valid);
+      trans_any <= trans_go ? (|trans_left) : (|trans_asking);
   end
 
   always_ff @(posedge clk) begin
@@ -686,10 +690,12 @@ module skr_seq #(
                         ((|trans_match) || trans_new_ok);
   assign trans_alloc  = trans_go && !(|trans_match);
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
-      tmiss_grant[l] = trans_go && (trans_lane == LANE_BITS'(l));
+      trans_granted[l] <= rst_n && trans_go && (trans_lane == LANE_BITS'(l));
   end
+
+  assign tmiss_grant = trans_granted;
 
   always_comb begin
     if (rst_n && trans_any)
@@ -911,10 +917,15 @@ module skr_seq #(
   logic [3:0]  key_alloc_index;
   logic [3:0]  layout_alloc_index;
   logic [3:0]  trans_alloc_index;
+  logic [3:0]  free_first;
+  logic [3:0]  free_second;
+  logic [3:0]  free_third;
   logic [3:0]  key_tag_index;
   logic [3:0]  layout_tag_index;
-  logic [15:0] free_after_key;
-  logic [15:0] free_after_layout;
+  logic [15:0] free_after_first;
+  logic [15:0] free_after_second;
+  logic [15:0] new_kind_key;
+  logic [15:0] new_kind_layout;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -927,11 +938,17 @@ module skr_seq #(
 
   assign key_alloc          = key_missed && !(|key_match);
   assign layout_alloc       = layout_missed && !(|layout_match);
-  assign key_alloc_index    = first_of_16(tag_free);
-  assign free_after_key     = tag_free & ~(key_alloc ? (16'd1 << key_alloc_index) : 16'd0);
-  assign layout_alloc_index = first_of_16(free_after_key);
-  assign free_after_layout  = free_after_key & ~(layout_alloc ? (16'd1 << layout_alloc_index) : 16'd0);
-  assign trans_alloc_index  = first_of_16(free_after_layout);
+  // The first three free tags come from the tag states alone, and the misses of this cycle only
+  // choose among them in the order key, layout, translation.
+  assign free_first         = first_of_16(tag_free);
+  assign free_after_first   = tag_free & ~(16'd1 << free_first);
+  assign free_second        = first_of_16(free_after_first);
+  assign free_after_second  = free_after_first & ~(16'd1 << free_second);
+  assign free_third         = first_of_16(free_after_second);
+  assign key_alloc_index    = free_first;
+  assign layout_alloc_index = key_alloc ? free_second : free_first;
+  assign trans_alloc_index  = (key_alloc && layout_alloc) ? free_third :
+                              (key_alloc || layout_alloc) ? free_second : free_first;
   assign key_tag_index      = (|key_match) ? first_of_16(key_match) : key_alloc_index;
   assign layout_tag_index   = (|layout_match) ? first_of_16(layout_match) : layout_alloc_index;
 
@@ -1012,22 +1029,35 @@ module skr_seq #(
       epoch_q <= epoch_q + 2'd1;
   end
 
+  // A free tag's kind, epoch and identifier are never read, so every free tag is loaded with what
+  // the miss that may claim it would write, and only the tag state waits for the late claims.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      new_kind_key[i]    = 1'b0;
+      new_kind_layout[i] = 1'b0;
+      if (free_first == 4'(i)) begin
+        new_kind_key[i]    = key_alloc;
+        new_kind_layout[i] = !key_alloc && layout_alloc;
+      end else if (free_second == 4'(i)) begin
+        new_kind_layout[i] = key_alloc && layout_alloc;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && !both_rst) begin
-      if (key_alloc) begin
-        tag_kind[key_alloc_index]  <= KIND_KEY;
-        tag_epoch[key_alloc_index] <= epoch_q;
-        tag_id[key_alloc_index]    <= kc_hit_key;
-      end
-      if (layout_alloc) begin
-        tag_kind[layout_alloc_index]  <= KIND_LAYOUT;
-        tag_epoch[layout_alloc_index] <= epoch_q;
-        tag_id[layout_alloc_index]    <= lc_hit_id;
-      end
-      if (trans_alloc) begin
-        tag_kind[trans_alloc_index]  <= KIND_TRANSLATION;
-        tag_epoch[trans_alloc_index] <= epoch_q;
-        tag_id[trans_alloc_index]    <= trans_id;
+    for (int i = 0; i < 16; i++) begin
+      if (rst_n && !both_rst && tag_free[i] && (key_missed || layout_missed || trans_any)) begin
+        tag_epoch[i] <= epoch_q;
+        if (new_kind_key[i]) begin
+          tag_kind[i] <= KIND_KEY;
+          tag_id[i]   <= kc_hit_key;
+        end else if (new_kind_layout[i]) begin
+          tag_kind[i] <= KIND_LAYOUT;
+          tag_id[i]   <= lc_hit_id;
+        end else begin
+          tag_kind[i] <= KIND_TRANSLATION;
+          tag_id[i]   <= trans_id;
+        end
       end
     end
   end
