@@ -217,15 +217,20 @@ module skr_kcc (
     return result;
   endfunction
 
+  // The port's own fill is known late, so both choices are made and it only picks between them.
   logic [2:0] victim_bits;
+  logic [2:0] victim_bits_now;
+  logic [1:0] victim_way_plain;
+  logic [1:0] victim_way_now;
 
   always_comb begin
     victim_bits = {plru_upper[victim_set], plru_lower[victim_set], plru_pair[victim_set]};
     if (fill_update && k1_key[7:0] == victim_set)
       victim_bits = touch(victim_bits, k1_way);
-    if (fill_now && set == victim_set)
-      victim_bits = touch(victim_bits, k_way);
-    victim_way = victim_bits[0] ? {1'b1, victim_bits[2]} : {1'b0, victim_bits[1]};
+    victim_bits_now  = touch(victim_bits, k_way);
+    victim_way_plain = victim_bits[0] ? {1'b1, victim_bits[2]} : {1'b0, victim_bits[1]};
+    victim_way_now   = victim_bits_now[0] ? {1'b1, victim_bits_now[2]} : {1'b0, victim_bits_now[1]};
+    victim_way       = (fill_now && set == victim_set) ? victim_way_now : victim_way_plain;
   end
 
   always_comb begin

@@ -641,7 +641,7 @@ module skr_seq #(
   logic                 trans_any;
   logic [LANE_BITS-1:0] trans_lane;
   logic [31:0]          trans_id;
-  logic                 trans_filled;    // the picked lane sees its fill this cycle
+  logic                 trans_filled;    // the requesting lane sees its fill this cycle
   logic [15:0]          trans_match;
   logic                 trans_new_ok;
   logic                 trans_go;
@@ -649,35 +649,34 @@ module skr_seq #(
   logic [LANES-1:0]     trans_left;
   logic [LANE_BITS-1:0] trans_lane_all;
   logic [LANE_BITS-1:0] trans_lane_left;
-  logic [LANES-1:0]     trans_fill_hit;
-  logic [LANES-1:0]     trans_granted;
-  logic [LANES-1:0]     trans_asking;
+  logic                 f1_translation_q;
+  logic [31:0]          f1_id_q;
 
   // The next request is picked both with and without this cycle's grant, and the late grant only
-  // selects between the two, to keep the pick and the identifier mux off the tag search path. The
-  // grant leaves from a register, so its lane still asks in the cycle it is sent and is skipped.
-  assign trans_asking    = tmiss_valid & ~trans_granted;
-  assign trans_left      = trans_asking & ~(LANES'(1) << trans_lane);
-  assign trans_lane_all  = first_lane(trans_asking);
+  // selects between the two, to keep the pick and the identifier mux off the tag search path.
+  assign trans_left      = tmiss_valid & ~(LANES'(1) << trans_lane);
+  assign trans_lane_all  = first_lane(tmiss_valid);
   assign trans_lane_left = first_lane(trans_left);
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++)
-      trans_fill_hit[l] = f1_translation && (f1_id == tmiss_id[l]);
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       trans_any <= 1'b0;
     else
-      trans_any <= trans_go ? (|trans_left) : (|trans_asking);
+      trans_any <= trans_go ? (|trans_left) : (|tmiss_valid);
   end
 
   always_ff @(posedge clk) begin
-    trans_lane   <= trans_go ? trans_lane_left : trans_lane_all;
-    trans_id     <= trans_go ? tmiss_id[trans_lane_left] : tmiss_id[trans_lane_all];
-    trans_filled <= trans_go ? trans_fill_hit[trans_lane_left] : trans_fill_hit[trans_lane_all];
+    trans_lane <= trans_go ? trans_lane_left : trans_lane_all;
+    trans_id   <= trans_go ? tmiss_id[trans_lane_left] : tmiss_id[trans_lane_all];
   end
+
+  // The PTC shows the lanes each forwarded fill one cycle later.
+  always_ff @(posedge clk) begin
+    f1_translation_q <= rst_n && f1_translation;
+    f1_id_q          <= f1_id;
+  end
+
+  assign trans_filled = f1_translation_q && (f1_id_q == trans_id);
 
   // A new tag is taken only if it leaves enough for every lookup that could issue this cycle,
   // whether or not it does, so the grant does not wait for the lookup arbiter.
@@ -690,12 +689,10 @@ module skr_seq #(
                         ((|trans_match) || trans_new_ok);
   assign trans_alloc  = trans_go && !(|trans_match);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int l = 0; l < LANES; l++)
-      trans_granted[l] <= rst_n && trans_go && (trans_lane == LANE_BITS'(l));
+      tmiss_grant[l] = trans_go && (trans_lane == LANE_BITS'(l));
   end
-
-  assign tmiss_grant = trans_granted;
 
   always_comb begin
     if (rst_n && trans_any)
@@ -722,13 +719,14 @@ module skr_seq #(
     end else if (key_inv_start) begin
       kc_op  = CACHE_TAGREAD;
       kc_key = inv_id;
-    end else if (second_go) begin
-      kc_key = second_data_key;
-    end else if (lane_key_go) begin
-      kc_key = lane_key_id;
     end else begin
-      kc_valid = first_lookup;
+      kc_valid = second_go || lane_key_go || first_lookup;
     end
+    // Both need the open port, so the late picks come last.
+    if (second_go)
+      kc_key = second_data_key;
+    else if (lane_key_go)
+      kc_key = lane_key_id;
   end
 
   assign kc_data = f1_payload;
