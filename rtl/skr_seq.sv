@@ -678,15 +678,16 @@ module skr_seq #(
 
   assign trans_filled = f1_translation_q && (f1_id_q == trans_id);
 
-  // A new tag is taken only if it leaves enough for every lookup that could issue this cycle,
-  // whether or not it does, so the grant does not wait for the lookup arbiter.
+  // A grant needs a tag that leaves enough for every lookup that could issue this cycle, whether
+  // or not it does, even when the lane will wait on a live tag. The grant then waits for neither
+  // the lookup arbiter nor the tag search. A lane that is not granted still takes its fill by
+  // identifier, so it never waits longer for a matching tag.
   logic [2:0] trans_cost;
 
   assign trans_cost   = ((queue_head_live || bypass_ready) ? 3'd2 :
                          (lane_key_live || first_ready) ? 3'd1 : 3'd0) + 3'(lane_layout_live);
   assign trans_new_ok = avail_at_least[trans_cost + 3'd1];
-  assign trans_go     = trans_any && !trans_filled && !sweeping && !layout_missed &&
-                        ((|trans_match) || trans_new_ok);
+  assign trans_go     = trans_any && !trans_filled && !sweeping && !layout_missed && trans_new_ok;
   assign trans_alloc  = trans_go && !(|trans_match);
 
   always_comb begin
