@@ -63,6 +63,18 @@ module skr_ptc
     fill_id    <= tfill_id;
   end
 
+  // SWEEP
+  // The sweep is registered here and runs a cycle behind the sequencer's, which is harmless because
+  // nothing reads the PTC before the first request, and keeps the sequencer's flop off the bank
+  // ready path to remap.
+  logic       sweep_q;
+  logic [7:0] sweep_addr_q;
+
+  always_ff @(posedge clk) begin
+    sweep_q      <= sweep_valid;
+    sweep_addr_q <= sweep_addr;
+  end
+
   // INVALIDATION
   // The entry is read, and cleared only if it still holds the identifier. A fill into the same
   // bank meanwhile sends it back to the read.
@@ -134,7 +146,7 @@ module skr_ptc
     for (int bank = 0; bank < 4; bank++) begin
       fill_here[bank] = fill_valid && !fill_error && fill_id[1:0] == 2'(bank);
       inv_here[bank]  = (inv_state == INV_READ || inv_state == INV_WRITE) && inv_bank == 2'(bank);
-      busy[bank]      = sweep_valid || fill_here[bank] || inv_here[bank];
+      busy[bank]      = sweep_q || fill_here[bank] || inv_here[bank];
     end
   end
 
@@ -163,10 +175,10 @@ module skr_ptc
       bank_we[bank]    = 1'b0;
       bank_addr[bank]  = remap.guard_id[9:2];
       bank_wdata[bank] = '0;
-      if (sweep_valid) begin
+      if (sweep_q) begin
         bank_ce[bank]   = 1'b1;
         bank_we[bank]   = 1'b1;
-        bank_addr[bank] = sweep_addr;
+        bank_addr[bank] = sweep_addr_q;
       end else if (fill_here[bank]) begin
         bank_ce[bank]    = 1'b1;
         bank_we[bank]    = 1'b1;
