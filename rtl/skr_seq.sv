@@ -306,7 +306,7 @@ module skr_seq #(
   logic [31:0] tag_id [16];
   logic [1:0]  epoch_q;
   logic        reset_seen;
-  logic [8:0]  free_at_least;   // free tag count >= index
+  logic [6:0]  free_at_least;   // free tag count >= lookups at W plus index
 
   logic [15:0] tag_free;
   logic [15:0] tag_live;
@@ -491,7 +491,7 @@ module skr_seq #(
 
   // ARBITER
   logic       layout_missed;
-  logic [2:0] inflight;
+  logic [1:0] k1_lookups;
   logic       key_inv_request;
   logic       layout_inv_request;
   logic       key_clear_go;
@@ -501,19 +501,19 @@ module skr_seq #(
   logic       layout_inv_start;
   logic       layout_port_open;
 
-  assign inflight = 3'(key_k1.valid && key_k1.step == STEP_LOOKUP) +
-                    3'(key_w1.valid && key_w1.step == STEP_LOOKUP) +
-                    3'(layout_k1.valid && layout_k1.step == STEP_LOOKUP) +
-                    3'(layout_w1.valid && layout_w1.step == STEP_LOOKUP);
+  assign k1_lookups = 2'(key_k1.valid && key_k1.step == STEP_LOOKUP) +
+                      2'(layout_k1.valid && layout_k1.step == STEP_LOOKUP);
 
-  // The credit checks test the free count against inflight plus a small need through thresholds
-  // registered a cycle ahead, to keep a subtraction and a compare off the issue path. A count below
-  // inflight passes every check, as a wrapped difference would.
+  // The credit checks test the free count against the lookups in flight plus a small need through
+  // thresholds registered a cycle ahead, to keep a subtraction and a compare off the issue path.
+  // The lookups at W are known a cycle ahead, so the thresholds already include them and only the
+  // K1 lookups select here. A count below the lookups in flight passes every check, as a wrapped
+  // difference would.
   logic [4:1] avail_at_least;
 
   always_comb begin
     for (int n = 1; n <= 4; n++)
-      avail_at_least[n] = !free_at_least[4'(inflight)] || free_at_least[4'(inflight) + 4'(n)];
+      avail_at_least[n] = !free_at_least[3'(k1_lookups)] || free_at_least[3'(k1_lookups) + 3'(n)];
   end
 
   assign key_inv_request    = inv_valid && (inv_kind == KIND_KEY);
@@ -634,12 +634,14 @@ module skr_seq #(
                             avail_at_least[3'(key_cost) + 3'd1];
 
   // Translation misses from the lanes, one grant per cycle. A request is registered before its tag
-  // search, because a lane's request depends on its own compare with the fill of the same cycle;
-  // the grant then checks that the lane still asks. A lane is granted only in a cycle without a
-  // layout miss at the W stage.
+  // search, because a lane's request depends on its own compare with the fill of the same cycle.
+  // The lane drops its request when the PTC shows it the fill forwarded here a cycle earlier, so
+  // that compare is repeated here on registers and the grant and the tag write never wait for the
+  // lane. A lane is granted only in a cycle without a layout miss at the W stage.
   logic                 trans_any;
   logic [LANE_BITS-1:0] trans_lane;
   logic [31:0]          trans_id;
+  logic                 trans_filled;    // the requesting lane sees its fill this cycle
   logic [15:0]          trans_match;
   logic                 trans_new_ok;
   logic                 trans_go;
@@ -647,6 +649,8 @@ module skr_seq #(
   logic [LANES-1:0]     trans_left;
   logic [LANE_BITS-1:0] trans_lane_all;
   logic [LANE_BITS-1:0] trans_lane_left;
+  logic                 f1_translation_q;
+  logic [31:0]          f1_id_q;
 
   // The next request is picked both with and without this cycle's grant, and the late grant only
   // selects between the two, to keep the pick and the identifier mux off the tag search path.
@@ -666,14 +670,34 @@ module skr_seq #(
     trans_id   <= trans_go ? tmiss_id[trans_lane_left] : tmiss_id[trans_lane_all];
   end
 
-  assign trans_new_ok = avail_at_least[3'(key_cost) + 3'(lane_layout_go) + 3'd1];
-  assign trans_go     = trans_any && tmiss_valid[trans_lane] && !sweeping && !layout_missed &&
-                        ((|trans_match) || trans_new_ok);
+  // The PTC shows the lanes each forwarded fill one cycle later.
+  always_ff @(posedge clk) begin
+    f1_translation_q <= rst_n && f1_translation;
+    f1_id_q          <= f1_id;
+  end
+
+  assign trans_filled = f1_translation_q && (f1_id_q == trans_id);
+
+  // A grant needs a tag that leaves enough for every lookup that could issue this cycle, whether
+  // or not it does, even when the lane will wait on a live tag. The grant then waits for neither
+  // the lookup arbiter nor the tag search. A lane that is not granted still takes its fill by
+  // identifier, so it never waits longer for a matching tag.
+  logic [2:0] trans_cost;
+
+  assign trans_cost   = ((queue_head_live || bypass_ready) ? 3'd2 :
+                         (lane_key_live || first_ready) ? 3'd1 : 3'd0) + 3'(lane_layout_live);
+  assign trans_new_ok = avail_at_least[trans_cost + 3'd1];
+  assign trans_go     = trans_any && !trans_filled && !sweeping && !layout_missed && trans_new_ok;
   assign trans_alloc  = trans_go && !(|trans_match);
 
   always_comb begin
     for (int l = 0; l < LANES; l++)
       tmiss_grant[l] = trans_go && (trans_lane == LANE_BITS'(l));
+  end
+
+  always_comb begin
+    if (rst_n && trans_any)
+      assert (tmiss_valid[trans_lane] == !trans_filled);
   end
 
   // KCC PORT
@@ -696,13 +720,14 @@ module skr_seq #(
     end else if (key_inv_start) begin
       kc_op  = CACHE_TAGREAD;
       kc_key = inv_id;
-    end else if (second_go) begin
-      kc_key = second_data_key;
-    end else if (lane_key_go) begin
-      kc_key = lane_key_id;
     end else begin
-      kc_valid = first_lookup;
+      kc_valid = second_go || lane_key_go || first_lookup;
     end
+    // Both need the open port, so the late picks come last.
+    if (second_go)
+      kc_key = second_data_key;
+    else if (lane_key_go)
+      kc_key = lane_key_id;
   end
 
   assign kc_data = f1_payload;
@@ -891,10 +916,15 @@ module skr_seq #(
   logic [3:0]  key_alloc_index;
   logic [3:0]  layout_alloc_index;
   logic [3:0]  trans_alloc_index;
+  logic [3:0]  free_first;
+  logic [3:0]  free_second;
+  logic [3:0]  free_third;
   logic [3:0]  key_tag_index;
   logic [3:0]  layout_tag_index;
-  logic [15:0] free_after_key;
-  logic [15:0] free_after_layout;
+  logic [15:0] free_after_first;
+  logic [15:0] free_after_second;
+  logic [15:0] new_kind_key;
+  logic [15:0] new_kind_layout;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -907,11 +937,17 @@ module skr_seq #(
 
   assign key_alloc          = key_missed && !(|key_match);
   assign layout_alloc       = layout_missed && !(|layout_match);
-  assign key_alloc_index    = first_of_16(tag_free);
-  assign free_after_key     = tag_free & ~(key_alloc ? (16'd1 << key_alloc_index) : 16'd0);
-  assign layout_alloc_index = first_of_16(free_after_key);
-  assign free_after_layout  = free_after_key & ~(layout_alloc ? (16'd1 << layout_alloc_index) : 16'd0);
-  assign trans_alloc_index  = first_of_16(free_after_layout);
+  // The first three free tags come from the tag states alone, and the misses of this cycle only
+  // choose among them in the order key, layout, translation.
+  assign free_first         = first_of_16(tag_free);
+  assign free_after_first   = tag_free & ~(16'd1 << free_first);
+  assign free_second        = first_of_16(free_after_first);
+  assign free_after_second  = free_after_first & ~(16'd1 << free_second);
+  assign free_third         = first_of_16(free_after_second);
+  assign key_alloc_index    = free_first;
+  assign layout_alloc_index = key_alloc ? free_second : free_first;
+  assign trans_alloc_index  = (key_alloc && layout_alloc) ? free_third :
+                              (key_alloc || layout_alloc) ? free_second : free_first;
   assign key_tag_index      = (|key_match) ? first_of_16(key_match) : key_alloc_index;
   assign layout_tag_index   = (|layout_match) ? first_of_16(layout_match) : layout_alloc_index;
 
@@ -976,9 +1012,10 @@ module skr_seq #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++)
       tag_state[i] <= tag_state_d[i];
-    free_at_least[0] <= 1'b1;
-    for (int k = 1; k < 9; k++)
-      free_at_least[k] <= rst_n && !both_rst && free_now_at_least[4'(claims) + 4'(k)];
+    for (int k = 0; k < 7; k++)
+      free_at_least[k] <= !rst_n ? (k == 0) :
+                          ((k1_lookups == 2'd0) && (k == 0)) ||
+                          free_now_at_least[4'(claims) + 4'(k1_lookups) + 4'(k)];
     tags_in_use <= 5'd16 - free_now;
   end
 
@@ -991,22 +1028,35 @@ module skr_seq #(
       epoch_q <= epoch_q + 2'd1;
   end
 
+  // A free tag's kind, epoch and identifier are never read, so every free tag is loaded with what
+  // the miss that may claim it would write, and only the tag state waits for the late claims.
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      new_kind_key[i]    = 1'b0;
+      new_kind_layout[i] = 1'b0;
+      if (free_first == 4'(i)) begin
+        new_kind_key[i]    = key_alloc;
+        new_kind_layout[i] = !key_alloc && layout_alloc;
+      end else if (free_second == 4'(i)) begin
+        new_kind_layout[i] = key_alloc && layout_alloc;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && !both_rst) begin
-      if (key_alloc) begin
-        tag_kind[key_alloc_index]  <= KIND_KEY;
-        tag_epoch[key_alloc_index] <= epoch_q;
-        tag_id[key_alloc_index]    <= kc_hit_key;
-      end
-      if (layout_alloc) begin
-        tag_kind[layout_alloc_index]  <= KIND_LAYOUT;
-        tag_epoch[layout_alloc_index] <= epoch_q;
-        tag_id[layout_alloc_index]    <= lc_hit_id;
-      end
-      if (trans_alloc) begin
-        tag_kind[trans_alloc_index]  <= KIND_TRANSLATION;
-        tag_epoch[trans_alloc_index] <= epoch_q;
-        tag_id[trans_alloc_index]    <= trans_id;
+    for (int i = 0; i < 16; i++) begin
+      if (rst_n && !both_rst && tag_free[i] && (key_missed || layout_missed || trans_any)) begin
+        tag_epoch[i] <= epoch_q;
+        if (new_kind_key[i]) begin
+          tag_kind[i] <= KIND_KEY;
+          tag_id[i]   <= kc_hit_key;
+        end else if (new_kind_layout[i]) begin
+          tag_kind[i] <= KIND_LAYOUT;
+          tag_id[i]   <= lc_hit_id;
+        end else begin
+          tag_kind[i] <= KIND_TRANSLATION;
+          tag_id[i]   <= trans_id;
+        end
       end
     end
   end
