@@ -46,7 +46,7 @@ module skr_backend
 
   logic [LANES-1:0]            step_valid;
   logic [LANES-1:0]            step_offer;
-  logic [LANES-1:0]            step_picked;
+  logic [LANES-1:0]            step_pick_next;
   step_t [LANES-1:0]           step;
   key_t [LANES-1:0]            data_key;
   key_t [LANES-1:0]            guard_key;
@@ -91,6 +91,8 @@ module skr_backend
       .tmiss_valid     (tmiss_valid[i]),
       .tmiss_id        (tmiss_id[i]),
       .tmiss_grant     (tmiss_grant[i]),
+      .tfill_valid     (tfill_valid),
+      .tfill_id        (tfill_id),
       .fill_valid      (fill_valid),
       .fill_error      (fill_error),
       .fill_id         (fill_id),
@@ -98,7 +100,7 @@ module skr_backend
       .fill_take_guard (fill_take_guard[i]),
       .step_valid      (step_valid[i]),
       .step_offer      (step_offer[i]),
-      .step_picked     (step_picked[i]),
+      .step_pick_next  (step_pick_next[i]),
       .step            (step[i]),
       .data_key        (data_key[i]),
       .guard_key       (guard_key[i]),
@@ -120,23 +122,23 @@ module skr_backend
   skr_remap #(
     .LANES (LANES)
   ) u_remap (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .step_valid     (step_valid),
-    .step_offer     (step_offer),
-    .step_picked    (step_picked),
-    .go             (go),
-    .step           (step),
-    .data_key       (data_key),
-    .guard_key      (guard_key),
-    .wire_size      (wire_size),
-    .step_taken     (step_taken),
-    .kill           (kill),
-    .stop           (stop),
-    .remap_valid    (remap_valid),
-    .remap          (remap),
-    .remap_advance  (remap_advance),
-    .remap_prefetch (remap_prefetch)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .step_valid      (step_valid),
+    .step_offer      (step_offer),
+    .step_pick_next  (step_pick_next),
+    .go              (go),
+    .step            (step),
+    .data_key        (data_key),
+    .guard_key       (guard_key),
+    .wire_size       (wire_size),
+    .step_taken      (step_taken),
+    .kill            (kill),
+    .stop            (stop),
+    .remap_valid     (remap_valid),
+    .remap           (remap),
+    .remap_advance   (remap_advance),
+    .remap_prefetch  (remap_prefetch)
   );
 
   // PAGE TRANSLATION CACHE

@@ -58,6 +58,7 @@ package skr_backend_pkg;
     logic        guard_16;
     logic        wire_check;
     logic [13:0] wire_offset;  // end of the level-1 range from outer_end, signed
+    logic [ADDR_BITS-1:0] address;  // key address of the piece's data
     walk_t       walk;
   } step_t;
 

@@ -25,6 +25,8 @@ module skr_lane
   input  logic                 tmiss_grant,
 
   // FORWARDED FILL
+  input  logic                 tfill_valid,    // a cycle ahead of fill_valid
+  input  logic [31:0]          tfill_id,
   input  logic                 fill_valid,
   input  logic                 fill_error,
   input  logic [31:0]          fill_id,
@@ -34,7 +36,7 @@ module skr_lane
   // STEP TO REMAP
   output logic                 step_valid,
   output logic                 step_offer,
-  input  logic                 step_picked,
+  input  logic                 step_pick_next,
   output step_t                step,
   output key_t                 data_key,
   output key_t                 guard_key,
@@ -203,6 +205,8 @@ module skr_lane
   logic [15:0]          remain_after;
   logic [11:0]          block_after;
   logic [20:0]          page_after;
+  logic [20:0]          page_skip;
+  logic [15:0]          next_last;
   logic [20:0]          next_page_last;
   logic                 page_reload;
   logic [15:0]          next_length;
@@ -220,19 +224,23 @@ module skr_lane
   assign remain_after = walk.remain_last - walk.piece_last - 16'd1;
   assign block_after  = walk.block_last - walk.piece_last[11:0] - 12'd1;
   assign page_after   = walk.page_last - 21'(walk.piece_last) - 21'd1;
+  assign page_skip    = walk.page_last - 21'(walk.piece_last) - 21'(inner_guard_size) - 21'd1;
   assign next_length  = walk.request_left < 16'(outer_block_size) ? walk.request_left
                       : 16'(outer_block_size);
+  assign next_last    = walk.request_left < 16'(outer_block_size) ? walk.request_left - 16'd1
+                      : 16'(outer_block_size) - 16'd1;
 
-  // Passing an interleaved block edge also skips its guard, which may end on a page edge.
+  // Passing an interleaved block edge also skips its guard, which may end on a page edge. The
+  // page distance past the guard is one sum, and all ones in it means the guard ends the page.
   always_comb begin
     if (skip_guard && walk.hit_page) begin
       next_page_last = data_page_last - 21'(inner_guard_size);
       page_reload    = 1'b1;
-    end else if (skip_guard && page_after == 21'(inner_guard_size) - 21'd1) begin
+    end else if (skip_guard && page_skip == '1) begin
       next_page_last = data_page_last;
       page_reload    = 1'b1;
     end else if (skip_guard) begin
-      next_page_last = page_after - 21'(inner_guard_size);
+      next_page_last = page_skip;
       page_reload    = 1'b0;
     end else if (walk.hit_page) begin
       next_page_last = data_page_last;
@@ -305,7 +313,7 @@ module skr_lane
     // Next level-1 block after its guard
     if (level2 && (walk.phase == PHASE_PAIR || (walk.phase == PHASE_GUARD && walk.hit_remain))) begin
       moved.phase        = PHASE_DATA;
-      moved.remain_last  = next_length - 16'd1;
+      moved.remain_last  = next_last;
       moved.request_left = walk.request_left - next_length;
       moved.gap          = outer_block_size - next_length[12:0];
       moved.outer_end    = outer_sum;
@@ -348,8 +356,35 @@ module skr_lane
   // starts past the block edge.
   assign final_range = candidate.request_left == 16'd0 &&
                        (outer_separate ? candidate.phase == PHASE_DATA : candidate.phase == PHASE_GUARD);
-  assign far_guard   = candidate.phase == PHASE_DATA && !outer_separate &&
-                       13'(candidate.block_last) - candidate.remain_last[12:0] <= candidate.gap;
+
+  // The block distance less the range distance is formed straight from the loop registers, not
+  // from the moved ones, because a move takes the same piece off both unless one reloads.
+  logic [12:0] span_keep;
+  logic [12:0] span_block;
+  logic [12:0] span_guard;
+  logic [12:0] span_guard_block;
+  logic [12:0] guard_span_left;
+
+  assign span_keep        = 13'(walk.block_last) - walk.remain_last[12:0];
+  assign span_block       = 13'(inner_block_last) - walk.remain_last[12:0] + walk.piece_last[12:0] + 13'd1;
+  assign span_guard       = 13'(walk.block_last) - 13'(walk.piece_last[11:0]) - 13'd1 - next_last[12:0];
+  assign span_guard_block = 13'(inner_block_last) - next_last[12:0];
+
+  always_comb begin
+    if (!running)
+      guard_span_left = 13'(setup_block_last) - walk.remain_last[12:0];
+    else if (walk.phase == PHASE_GUARD)
+      guard_span_left = walk.hit_block ? span_guard_block : span_guard;
+    else
+      guard_span_left = walk.hit_block ? span_block : span_keep;
+  end
+
+  assign far_guard = candidate.phase == PHASE_DATA && !outer_separate && guard_span_left <= candidate.gap;
+
+  always_ff @(posedge clk)
+    if (rst_n && level2 && (running || state == SETUP))
+      assert (far_guard == (candidate.phase == PHASE_DATA && !outer_separate &&
+                            13'(candidate.block_last) - candidate.remain_last[12:0] <= candidate.gap));
 
   always_comb begin
     sized = candidate;
@@ -381,11 +416,21 @@ module skr_lane
   // FILL MATCH
   // A lane takes a forwarded fill by its identifier, before or after its miss is granted, so a
   // fill that lands between the PTC read and the grant still answers it. The lane stops asking
-  // while such a fill is visible, so no second miss goes out for it.
+  // while such a fill is visible, so no second miss goes out for it. The compare is made a cycle
+  // early, on the fill as it enters the PTC register, so the miss request and the offer start
+  // from flops.
+  logic  fill_hit;
   logic  fill_match;
   logic  kill_match;
 
-  assign fill_match = fill_valid && fill_id == wait_id && (state == ASK || state == WAIT);
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      fill_hit <= 1'b0;
+    else
+      fill_hit <= tfill_valid && tfill_id == (kill ? restore_id : wait_id);
+  end
+
+  assign fill_match = fill_hit && (state == ASK || state == WAIT);
   assign kill_match = fill_valid && fill_id == restore_id && !restore_error;
 
   assign fill_take       = (kill && kill_match && !fill_error) || (fill_match && !fill_error);
@@ -396,6 +441,7 @@ module skr_lane
   // ahead, so that remap can register its pick.
   logic   run_final;
   logic   needs_guard_init;
+  logic   step_picked;
   state_t state_next;
 
   assign run_final        = walk.last;
@@ -453,7 +499,27 @@ module skr_lane
     end
   end
 
-  assign step_offer = state_next == RUN || state_next == FAULT;
+  // The offer is decoded apart from the state so that the miss grant, which only moves ASK to
+  // WAIT, stays off the pick path.
+  always_comb begin
+    step_offer = 1'b0;
+    if (kill) begin
+      step_offer = restore_error || kill_match;
+    end else if (!stop) begin
+      case (state)
+        IDLE:      step_offer = go && go_error != 4'd0;
+        SETUP:     step_offer = 1'b1;
+        RUN:       step_offer = !(step_taken && (run_final || needs_guard_init));
+        FAULT:     step_offer = !step_taken;
+        ASK, WAIT: step_offer = fill_match;
+        default:   step_offer = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (step_offer == (state_next == RUN || state_next == FAULT));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -543,16 +609,47 @@ module skr_lane
     piece.guard_16    = inner_16;
     piece.wire_check  = level2 && walk.phase != PHASE_PAIR;
     piece.wire_offset = walk.phase == PHASE_GUARD ? 14'(outer_guard_size) : -14'(walk.gap);
+    piece.address     = walk.phase == PHASE_PAIR ? walk.outer_guard : walk.data_addr;
     piece.walk        = walk;
   end
 
   // OUTPUTS
+  // The pick is kept here as well as in remap, so the gate of the piece starts from a local flop.
+  // The keys stay fixed while the request runs, and remap takes them at the pick, a cycle ahead
+  // of the piece, so the data key follows the phase that the walk register takes at that edge.
+  logic pair_next;
+  logic pair_now;
+
+  always_comb begin
+    if (kill)
+      pair_next = restore_walk.phase == PHASE_PAIR;
+    else if (state == IDLE && go)
+      pair_next = 1'b0;
+    else if (running && step_taken)
+      pair_next = moved.phase == PHASE_PAIR;
+    else
+      pair_next = walk.phase == PHASE_PAIR;
+  end
+
+  always_ff @(posedge clk) begin
+    pair_now <= pair_next;
+    if (rst_n && step_picked)
+      assert (pair_now == (walk.phase == PHASE_PAIR));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      step_picked <= 1'b0;
+    else
+      step_picked <= step_pick_next;
+  end
+
   assign step        = step_picked ? piece : '0;
-  assign data_key    = !step_picked ? '0 : (walk.phase == PHASE_PAIR ? guard_c2 : data_direct);
-  assign guard_key   = step_picked ? inner_guard_key : '0;
-  assign wire_size   = step_picked ? wire_c1 : '0;
+  assign data_key    = pair_next ? guard_c2 : data_direct;
+  assign guard_key   = inner_guard_key;
+  assign wire_size   = wire_c1;
   assign lane_idle   = state == IDLE;
-  assign tmiss_valid = state == ASK && !fill_match;
+  assign tmiss_valid = state == ASK && !fill_hit;
   assign tmiss_id    = wait_id;
 
 endmodule

@@ -15,7 +15,7 @@ module skr_remap
   input  key_t [LANES-1:0]            data_key,
   input  key_t [LANES-1:0]            guard_key,
   input  logic [LANES-1:0][29:0]      wire_size,
-  output logic [LANES-1:0]            step_picked,
+  output logic [LANES-1:0]            step_pick_next,
   output logic [LANES-1:0]            step_taken,
   input  logic [LANES-1:0]            kill,
   output logic [LANES-1:0]            stop,
@@ -61,10 +61,10 @@ module skr_remap
   logic [LANE_BITS-1:0]        pick_lane;
   logic [LANES-1:0]            next_pick;
 
-  assign step_picked = pick;
-  assign taken       = pick & step_valid & ~kill & ~stop;
-  assign pick_ok     = taken != '0;
-  assign step_taken  = free ? taken : '0;
+  assign step_pick_next = next_pick;
+  assign taken          = pick & step_valid & ~kill & ~stop;
+  assign pick_ok        = taken != '0;
+  assign step_taken     = free ? taken : '0;
 
   always_comb begin
     pick_lane = '0;
@@ -94,23 +94,35 @@ module skr_remap
   end
 
   // LANE SELECT
-  // Each lane drives zeros unless it is picked, so the select is an or.
+  // Each lane drives zeros unless it is picked, so the piece select is an or. The keys stay
+  // fixed while a request runs and are taken at the pick, so only the piece arrives late.
   step_t       first;
+  key_t        next_data_key;
+  key_t        next_guard_key;
+  logic [29:0] next_wire;
   key_t        first_data_key;
   key_t        first_guard_key;
   logic [29:0] first_wire;
 
   always_comb begin
-    first           = '0;
-    first_data_key  = '0;
-    first_guard_key = '0;
-    first_wire      = '0;
+    first          = '0;
+    next_data_key  = '0;
+    next_guard_key = '0;
+    next_wire      = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      first           = first | step[lane];
-      first_data_key  = first_data_key | data_key[lane];
-      first_guard_key = first_guard_key | guard_key[lane];
-      first_wire      = first_wire | wire_size[lane];
+      first = first | step[lane];
+      if (next_pick[lane]) begin
+        next_data_key  = next_data_key | data_key[lane];
+        next_guard_key = next_guard_key | guard_key[lane];
+        next_wire      = next_wire | wire_size[lane];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    first_data_key  <= next_data_key;
+    first_guard_key <= next_guard_key;
+    first_wire      <= next_wire;
   end
 
   // LOOKUPS AND BOUNDS
@@ -126,9 +138,21 @@ module skr_remap
   logic                 data_reuse;
   remap_t               next;
 
-  assign data_address = first.outer_pair ? first.walk.outer_guard : first.walk.data_addr;
-  assign data_page    = 32'(data_address >> first_data_key.shift);
-  assign guard_page   = 32'(first.walk.guard_addr >> first_guard_key.shift);
+  assign data_address = first.address;
+
+  // Page shifts are 12 to 21 in every key a piece uses, so the page is a ten-way select whose
+  // decode starts from the key registers.
+  always_comb begin
+    data_page  = '0;
+    guard_page = '0;
+    for (int shift = 12; shift <= 21; shift++) begin
+      if (first_data_key.shift == 5'(shift))
+        data_page = data_page | 32'(data_address >> shift);
+      if (first_guard_key.shift == 5'(shift))
+        guard_page = guard_page | 32'(first.walk.guard_addr >> shift);
+    end
+  end
+
   assign data_mask    = 21'((22'd1 << first_data_key.shift) - 22'd1);
   assign guard_mask   = 21'((22'd1 << first_guard_key.shift) - 22'd1);
 
