@@ -46,6 +46,8 @@ module skr_backend
 
   logic [LANES-1:0]            step_valid;
   logic [LANES-1:0]            step_offer;
+  logic [LANES-1:0]            offer_held;
+  logic [LANES-1:0]            offer_moved;
   logic [LANES-1:0]            step_pick_next;
   step_t [LANES-1:0]           step;
   key_t [LANES-1:0]            data_key;
@@ -100,6 +102,8 @@ module skr_backend
       .fill_take_guard (fill_take_guard[i]),
       .step_valid      (step_valid[i]),
       .step_offer      (step_offer[i]),
+      .offer_held      (offer_held[i]),
+      .offer_moved     (offer_moved[i]),
       .step_pick_next  (step_pick_next[i]),
       .step            (step[i]),
       .data_key        (data_key[i]),
@@ -126,6 +130,8 @@ module skr_backend
     .rst_n           (rst_n),
     .step_valid      (step_valid),
     .step_offer      (step_offer),
+    .offer_held      (offer_held),
+    .offer_moved     (offer_moved),
     .step_pick_next  (step_pick_next),
     .go              (go),
     .step            (step),

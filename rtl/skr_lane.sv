@@ -36,6 +36,8 @@ module skr_lane
   // STEP TO REMAP
   output logic                 step_valid,
   output logic                 step_offer,
+  output logic                 offer_held,     // the offer if the piece is not taken
+  output logic                 offer_moved,    // the offer if it is
   input  logic                 step_pick_next,
   output step_t                step,
   output key_t                 data_key,
@@ -500,22 +502,43 @@ module skr_lane
   end
 
   // The offer is decoded apart from the state so that the miss grant, which only moves ASK to
-  // WAIT, stays off the pick path.
+  // WAIT, stays off the pick path. Both outcomes of the take are offered to remap, which forms
+  // its key select from them before the take is known.
   always_comb begin
-    step_offer = 1'b0;
+    offer_held  = 1'b0;
+    offer_moved = 1'b0;
     if (kill) begin
-      step_offer = restore_error || kill_match;
+      offer_held  = restore_error || kill_match;
+      offer_moved = offer_held;
     end else if (!stop) begin
       case (state)
-        IDLE:      step_offer = go && go_error != 4'd0;
-        SETUP:     step_offer = 1'b1;
-        RUN:       step_offer = !(step_taken && (run_final || needs_guard_init));
-        FAULT:     step_offer = !step_taken;
-        ASK, WAIT: step_offer = fill_match;
-        default:   step_offer = 1'b0;
+        IDLE: begin
+          offer_held  = go && go_error != 4'd0;
+          offer_moved = offer_held;
+        end
+        SETUP: begin
+          offer_held  = 1'b1;
+          offer_moved = 1'b1;
+        end
+        RUN: begin
+          offer_held  = 1'b1;
+          offer_moved = !(run_final || needs_guard_init);
+        end
+        FAULT: begin
+          offer_held  = 1'b1;
+          offer_moved = 1'b0;
+        end
+        ASK, WAIT: begin
+          offer_held  = fill_match;
+          offer_moved = fill_match;
+        end
+        default: begin
+        end
       endcase
     end
   end
+
+  assign step_offer = step_taken ? offer_moved : offer_held;
 
   always_ff @(posedge clk)
     if (rst_n)
@@ -616,25 +639,19 @@ module skr_lane
   // OUTPUTS
   // The pick is kept here as well as in remap, so the gate of the piece starts from a local flop.
   // The keys stay fixed while the request runs, and remap takes them at the pick, a cycle ahead
-  // of the piece, so the data key follows the phase that the walk register takes at that edge.
+  // of the piece. The data key follows the phase after a take of the picked piece, and remap
+  // keeps the keys it holds when that piece stays.
   logic pair_next;
-  logic pair_now;
 
   always_comb begin
     if (kill)
       pair_next = restore_walk.phase == PHASE_PAIR;
     else if (state == IDLE && go)
       pair_next = 1'b0;
-    else if (running && step_taken)
+    else if (running && step_picked)
       pair_next = moved.phase == PHASE_PAIR;
     else
       pair_next = walk.phase == PHASE_PAIR;
-  end
-
-  always_ff @(posedge clk) begin
-    pair_now <= pair_next;
-    if (rst_n && step_picked)
-      assert (pair_now == (walk.phase == PHASE_PAIR));
   end
 
   always_ff @(posedge clk) begin

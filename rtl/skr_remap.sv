@@ -10,6 +10,8 @@ module skr_remap
   // LANES
   input  logic [LANES-1:0]            step_valid,
   input  logic [LANES-1:0]            step_offer,
+  input  logic [LANES-1:0]            offer_held,
+  input  logic [LANES-1:0]            offer_moved,
   input  logic [LANES-1:0]            go,
   input  step_t [LANES-1:0]           step,
   input  key_t [LANES-1:0]            data_key,
@@ -78,6 +80,31 @@ module skr_remap
       next_pick[lane] = step_offer[lane] && (step_offer & older[lane]) == '0;
   end
 
+  // The keys are selected before the take is known. A take makes the pick among the offers
+  // after a move of the picked lane. Without a take the pick is among the held offers, and if
+  // that is the picked lane again, its keys are already in place.
+  logic [LANES-1:0] moved_offer;
+  logic [LANES-1:0] moved_pick;
+  logic [LANES-1:0] held_pick;
+  logic             keys_hold;
+
+  assign moved_offer = (pick & offer_moved) | (~pick & offer_held);
+  assign keys_hold   = step_taken == '0 && (pick & held_pick & ~kill) != '0;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      moved_pick[lane] = moved_offer[lane] && (moved_offer & older[lane]) == '0;
+      held_pick[lane]  = offer_held[lane] && (offer_held & older[lane]) == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (keys_hold ? next_pick == pick : next_pick == moved_pick);
+      assert (keys_hold || (moved_pick & pick & ~kill) == '0 || step_taken != '0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick <= '0;
@@ -111,7 +138,7 @@ module skr_remap
     next_wire      = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       first = first | step[lane];
-      if (next_pick[lane]) begin
+      if (moved_pick[lane]) begin
         next_data_key  = next_data_key | data_key[lane];
         next_guard_key = next_guard_key | guard_key[lane];
         next_wire      = next_wire | wire_size[lane];
@@ -120,9 +147,11 @@ module skr_remap
   end
 
   always_ff @(posedge clk) begin
-    first_data_key  <= next_data_key;
-    first_guard_key <= next_guard_key;
-    first_wire      <= next_wire;
+    if (!keys_hold) begin
+      first_data_key  <= next_data_key;
+      first_guard_key <= next_guard_key;
+      first_wire      <= next_wire;
+    end
   end
 
   // LOOKUPS AND BOUNDS
