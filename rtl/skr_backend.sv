@@ -48,6 +48,7 @@ module skr_backend
   logic [LANES-1:0]            step_offer;
   logic [LANES-1:0]            offer_held;
   logic [LANES-1:0]            offer_moved;
+  logic [LANES-1:0]            offer_fault;
   logic [LANES-1:0]            step_pick_next;
   step_t [LANES-1:0]           step;
   key_t [LANES-1:0]            data_key;
@@ -104,6 +105,7 @@ module skr_backend
       .step_offer      (step_offer[i]),
       .offer_held      (offer_held[i]),
       .offer_moved     (offer_moved[i]),
+      .offer_fault     (offer_fault[i]),
       .step_pick_next  (step_pick_next[i]),
       .step            (step[i]),
       .data_key        (data_key[i]),
@@ -132,6 +134,7 @@ module skr_backend
     .step_offer      (step_offer),
     .offer_held      (offer_held),
     .offer_moved     (offer_moved),
+    .offer_fault     (offer_fault),
     .step_pick_next  (step_pick_next),
     .go              (go),
     .step            (step),

@@ -38,6 +38,7 @@ module skr_lane
   output logic                 step_offer,
   output logic                 offer_held,     // the offer if the piece is not taken
   output logic                 offer_moved,    // the offer if it is
+  output logic                 offer_fault,    // the offer of a request that starts in error
   input  logic                 step_pick_next,
   output step_t                step,
   output key_t                 data_key,
@@ -503,7 +504,8 @@ module skr_lane
 
   // The offer is decoded apart from the state so that the miss grant, which only moves ASK to
   // WAIT, stays off the pick path. Both outcomes of the take are offered to remap, which forms
-  // its key select from them before the take is known.
+  // its key select from them before the take is known. The error piece of a request that
+  // starts in error needs no keys, so its late offer is kept apart.
   always_comb begin
     offer_held  = 1'b0;
     offer_moved = 1'b0;
@@ -512,10 +514,6 @@ module skr_lane
       offer_moved = offer_held;
     end else if (!stop) begin
       case (state)
-        IDLE: begin
-          offer_held  = go && go_error != 4'd0;
-          offer_moved = offer_held;
-        end
         SETUP: begin
           offer_held  = 1'b1;
           offer_moved = 1'b1;
@@ -538,7 +536,8 @@ module skr_lane
     end
   end
 
-  assign step_offer = step_taken ? offer_moved : offer_held;
+  assign offer_fault = !kill && !stop && state == IDLE && go && go_error != 4'd0;
+  assign step_offer  = (step_taken ? offer_moved : offer_held) || offer_fault;
 
   always_ff @(posedge clk)
     if (rst_n)
