@@ -377,6 +377,10 @@ younger steps of that lane in SP, RM and PT, and restores the lane's loop state 
 for the missing step. The lane waits for the forwarded fill and then repeats the step, while the
 other lanes go on.
 
+The sequencer grants a lane's translation miss only when a new tag could be taken for it in that
+cycle. A lane whose identifier is already outstanding may therefore stay ungranted for some cycles.
+It keeps asking, and it takes the forwarded fill by identifier either way, so no second miss is sent.
+
 Misses and fills
 ----------------
 
