@@ -173,6 +173,24 @@ Flops and clock buffers are LVT. Clock gates are the RTL's own ``skr_clock_gate`
 (``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``). Until the tree is built, placement and timing
 use ideal clocks, and port budgets count from the clock's ideal edge.
 
+The trees are built by ``clock_tree_synthesis`` from BUFx4, BUFx8 and BUFx12 (LVT), with sink
+clusters of 20 within 40 um. Clock wires are estimated with M5's resistance, since the platform's
+default of 51 ohm/um is that of the lowest layers and clock nets route on M4 to M7.
+
+* The macros' clock pins are taken off the root net before the tree is built, and each is then
+  joined to the nearest ungated leaf buffer of the register tree. Left on the root, the tree
+  builder gives the 16 macros a tree of their own, clocked well ahead of the flops that launch
+  their inputs, and every macro input then needs hold buffers.
+* ``cfg_clk`` drives about 140 flops and ``clk`` about 9,800, so the ``cfg_clk`` tree comes out
+  some 230 ps shorter. A chain of BUFx4 between the ``cfg_clk`` port and its tree delays it to the
+  ``clk`` tree's mean register arrival at SS (``flow/balance.tcl``), so the paths between the two
+  clocks see the 25 ps port skew and the tree skew only. Hold between them is then repaired at FF.
+* Once the trees are built, the SDC is read again, so that every port budget counts from the mean
+  register arrival of its clock.
+
+Setup is repaired at SS and hold at SS and FF after the tree, and again on the global routes.
+The insertion delays for the integration notes are in the run records.
+
 Scan plan
 ---------
 
@@ -210,6 +228,11 @@ flow-place        place.tcl                  ties, port buffers, global placemen
 flow-check        check_floorplan.tcl        floorplan and scan targets on both databases
 flow-check-fault  check_floorplan_fault.tcl  the check on the first plan's macro stack,
                                              which must fail
+flow-cts          cts.tcl, balance.tcl       both clock trees, macro clock pins on register
+                                             leaves, cfg_clk balance, setup and hold repair
+flow-grt          grt.tcl                    global route, repair on the routes
+flow-route        drt.tcl                    detailed route on M2 to M7, antenna check
+flow-final        finish.tcl, gds.py         fillers, final database, DEF, netlists, GDS
 flow-groute       groute.tcl                 trial global route and timing on its wires
 flow-sources      power_sources.tcl          bump feed points for sign-off and ir.tcl
 flow-ir           ir.tcl                     static drop estimate

@@ -43,6 +43,11 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# GENERATED VIEWS
+[[rebuilt]]
+committed = "signoff/skr.power.toml"
+built = "build/flow/power_sources.toml"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
