@@ -57,6 +57,8 @@ module skr_tb_fetch
   logic [39:0]  last_miss;
   int           fill_cycles [$];
   logic [159:0] fill_words [$];
+  int           miss_cycles [$];
+  logic [39:0]  miss_words [$];
 
   int           cycle;
   bit           in_reset;
@@ -297,6 +299,8 @@ module skr_tb_fetch
       misses++;
       misses_by_kind[kind]++;
       last_miss = miss_data;
+      miss_cycles.push_back(cycle);
+      miss_words.push_back(miss_data);
       if (item_misses.exists({6'd0, kind, id})) item_misses[{6'd0, kind, id}]++;
       else item_misses[{6'd0, kind, id}] = 1;
       outstanding = outstanding_now();

@@ -47,6 +47,20 @@ function automatic int first_request_with_key_error();
   return -1;
 endfunction
 
+// First request of the loaded case at the given level whose pairs, between the given counts,
+// carry no error, or -1.
+function automatic int first_clean_request(input int level, input int fewest, input int most);
+  logic [191:0] pair;
+  int           count;
+  for (int request = 0; request < request_count; request++) begin
+    count = u_pairs.line_count[request];
+    pair  = u_pairs.expected[u_pairs.first_line[request] + count - 1];
+    if (count >= fewest && count <= most && pair[167:164] == 0 && int'(pair[163:162]) == level)
+      return request;
+  end
+  return -1;
+endfunction
+
 // Translation identifier of the first byte of a level-0 or level-1 request. Bit 32 is set when
 // the request is nested or its contexts are missing.
 function automatic logic [32:0] first_translation(input int request);
@@ -100,6 +114,7 @@ task automatic test_errors();
   set_latency(0, 0, 1'b0);
   run_case("errors", 60000, 1);
   parked_error_fill();
+  error_fill_meets_new_request();
   fill_meets_w1_miss(1'b1);
   fault_order_layout();
   set_latency(0, 16, 1'b1);
@@ -146,6 +161,87 @@ task automatic parked_error_fill();
   check_counters();
 endtask
 
+// Four long requests hold their lanes behind a low pair_ready, and three requests on one key
+// whose fill fails wait on its one miss: the first keeps the last lane, the others park. A new
+// request on warm keys then finds no lane and must return to its slot. The error fill is moved
+// across the edges around that request's handshake, so that it also meets the request between
+// its handshake and its first lookup. Only the three end in fill_error.
+task automatic error_fill_meets_new_request();
+  int          long_request;
+  int          warm_request;
+  int          error_request;
+  logic [31:0] key;
+  int          release_edge;
+  int          fill_edge;
+  int          offsets_seen [int];
+
+  set_latency(0, 0, 1'b0);
+  core_reset();
+  load_case("random");
+  long_request  = first_clean_request(0, 6, 64);
+  warm_request  = first_clean_request(1, 1, 1);
+  error_request = first_request_with_key_error();
+  if (long_request < 0 || warm_request < 0 || error_request < 0) begin
+    bench_error("case random lacks a long level-0 request, a one-pair level-1 request or a failing key");
+    return;
+  end
+  key = requests[error_request][111:80];
+  play(long_request, 1, 4000);
+  play(warm_request, 1, 4000);
+
+  for (int offset = -4; offset <= 4; offset++) begin
+    u_fetch.clear_item_counts();
+    u_fetch.fill_cycles.delete();
+    u_fetch.fill_words.delete();
+    ignore_gaps            = 1'b1;
+    u_pairs.ready_gen.mode = READY_LOW;
+    for (int copy = 0; copy < 4; copy++) offer(long_request, 1);
+    wait_offered(400);
+    step(8);
+    u_fetch.hold_new = 1'b1;
+    for (int copy = 0; copy < 3; copy++) offer(error_request, 1);
+    wait_offered(400);
+    wait_until_outstanding(1, 400);
+    step(8);
+
+    // The new request is raised at the next falling edge and taken at the edge after it.
+    release_edge = cycle + offset;
+    if (offset < 0) begin
+      u_fetch.hold_new = 1'b0;
+      step(-offset);
+      offer(warm_request, 1);
+    end else begin
+      offer(warm_request, 1);
+      while (cycle < release_edge) step(1);
+      u_fetch.hold_new = 1'b0;
+    end
+    step(40);
+    u_pairs.ready_gen.mode = READY_HIGH;
+    wait_quiet(4000);
+    ignore_gaps = 1'b0;
+
+    if (u_fetch.item_miss_count(KIND_KEY, key) != 1)
+      bench_error($sformatf("error_fill_meets_new_request: %0d misses for key %h, expected 1",
+                            u_fetch.item_miss_count(KIND_KEY, key), key));
+    fill_edge = -1;
+    foreach (u_fetch.fill_words[position])
+      if (fill_edge < 0 && u_fetch.fill_words[position][159:158] == KIND_KEY)
+        fill_edge = u_fetch.fill_cycles[position];
+    if (fill_edge < 0) begin
+      bench_error($sformatf("error_fill_meets_new_request: no fill for key %h", key));
+      return;
+    end
+    offsets_seen[fill_edge - accept_cycle[warm_request]] = 1;
+    $display("error_fill_meets_new_request: new request taken at edge %0d, error fill of key %h at %0d (%0d edges after it)",
+             accept_cycle[warm_request], key, fill_edge, fill_edge - accept_cycle[warm_request]);
+  end
+  for (int edge_offset = -2; edge_offset <= 2; edge_offset++)
+    if (!offsets_seen.exists(edge_offset))
+      bench_error($sformatf("error_fill_meets_new_request: no error fill %0d edges after the new request",
+                            edge_offset));
+  check_counters();
+endtask
+
 // MISSES
 task automatic test_misses();
   int latencies [3] = '{0, 6, 30};
@@ -166,11 +262,75 @@ task automatic test_misses();
   every_set_replacement();
   w1_queue_port_taken();
   w1_queue_invalidation();
+  translation_meets_layout_miss();
   fill_meets_w1_miss(1'b0);
   replay_before_new();
   tags_exhausted();
   duplicate_fill();
   foreign_fills();
+endtask
+
+// A level-0 request walks onto pages that are not in the PTC while a level-1 request on cold keys
+// misses on its layout. The level-1 request starts at a sweep of edges after the walk, so that its
+// layout miss lands among the walk's translation misses. Every item is missed exactly once.
+task automatic translation_meets_layout_miss();
+  int walk_request;
+  int layout_request;
+  int layout_edge;
+  int nearest;
+  int distance;
+  int met;
+
+  set_latency(0, 0, 1'b0);
+  core_reset();
+  load_case("random");
+  walk_request   = first_clean_request(0, 6, 64);
+  layout_request = first_clean_request(1, 1, 1);
+  if (walk_request < 0 || layout_request < 0) begin
+    bench_error("case random lacks a long level-0 request or a one-pair level-1 request");
+    return;
+  end
+
+  met = 0;
+  for (int offset = 0; offset < 40; offset++) begin
+    core_reset();
+    u_fetch.clear_item_counts();
+    u_fetch.miss_cycles.delete();
+    u_fetch.miss_words.delete();
+    ignore_gaps = 1'b1;
+    offer(walk_request, 1);
+    step(offset);
+    offer(layout_request, 1);
+    wait_quiet(4000);
+    ignore_gaps = 1'b0;
+
+    foreach (u_fetch.item_misses[item])
+      if (u_fetch.item_misses[item] != 1)
+        bench_error($sformatf("translation_meets_layout_miss, offset %0d: kind %0d identifier %h missed %0d times",
+                              offset, item[33:32], item[31:0], u_fetch.item_misses[item]));
+
+    // Misses made in one cycle leave on consecutive edges.
+    layout_edge = -1;
+    foreach (u_fetch.miss_words[position])
+      if (u_fetch.miss_words[position][39:38] == KIND_LAYOUT) layout_edge = u_fetch.miss_cycles[position];
+    if (layout_edge < 0) begin
+      bench_error($sformatf("translation_meets_layout_miss, offset %0d: no layout miss", offset));
+      return;
+    end
+    nearest = 1 << 20;
+    foreach (u_fetch.miss_words[position]) begin
+      distance = u_fetch.miss_cycles[position] - layout_edge;
+      if (distance < 0) distance = -distance;
+      if (u_fetch.miss_words[position][39:38] == KIND_TRANSLATION && distance < nearest)
+        nearest = distance;
+    end
+    if (nearest <= 1) met++;
+    $display("translation_meets_layout_miss: level-1 request %0d edges after the walk, layout miss %0d edges from the nearest translation miss",
+             offset, nearest);
+  end
+  if (met == 0)
+    bench_error("translation_meets_layout_miss: no layout miss left next to a translation miss");
+  check_counters();
 endtask
 
 // KCC SET REPLACEMENT
