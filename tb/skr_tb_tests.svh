@@ -115,6 +115,7 @@ task automatic test_errors();
   run_case("errors", 60000, 1);
   parked_error_fill();
   error_fill_meets_new_request();
+  error_fill_meets_returning_requests();
   fill_meets_w1_miss(1'b1);
   fault_order_layout();
   set_latency(0, 16, 1'b1);
@@ -242,6 +243,55 @@ task automatic error_fill_meets_new_request();
   check_counters();
 endtask
 
+// Five long requests hold every lane behind a low pair_ready, so ten requests on warm keys keep
+// returning to their slots. A request on a key whose fill fails then misses among them and parks,
+// at a sweep of edges. Its error fill ends that request alone, and every returning request still
+// gives its own pair.
+task automatic error_fill_meets_returning_requests();
+  int          long_request;
+  int          warm_request;
+  int          error_request;
+  logic [31:0] key;
+
+  set_latency(0, 0, 1'b0);
+  core_reset();
+  load_case("random");
+  long_request  = first_clean_request(0, 6, 64);
+  warm_request  = first_clean_request(1, 1, 1);
+  error_request = first_request_with_key_error();
+  if (long_request < 0 || warm_request < 0 || error_request < 0) begin
+    bench_error("case random lacks a long level-0 request, a one-pair level-1 request or a failing key");
+    return;
+  end
+  key = requests[error_request][111:80];
+  play(long_request, 1, 4000);
+  play(warm_request, 1, 4000);
+
+  for (int delay = 0; delay < 8; delay++) begin
+    u_fetch.clear_item_counts();
+    ignore_gaps            = 1'b1;
+    u_pairs.ready_gen.mode = READY_LOW;
+    for (int copy = 0; copy < 5; copy++) offer(long_request, 1);
+    wait_offered(400);
+    step(8);
+    for (int copy = 0; copy < 10; copy++) offer(warm_request, 1);
+    wait_offered(400);
+    step(delay);
+    offer(error_request, 1);
+    wait_offered(400);
+    step(120);
+    u_pairs.ready_gen.mode = READY_HIGH;
+    wait_quiet(8000);
+    ignore_gaps = 1'b0;
+    if (u_fetch.item_miss_count(KIND_KEY, key) != 1)
+      bench_error($sformatf("error_fill_meets_returning_requests, delay %0d: %0d misses for key %h, expected 1",
+                            delay, u_fetch.item_miss_count(KIND_KEY, key), key));
+  end
+  $display("error_fill_meets_returning_requests: key %h failed among ten returning requests at 8 delays",
+           key);
+  check_counters();
+endtask
+
 // MISSES
 task automatic test_misses();
   int latencies [3] = '{0, 6, 30};
@@ -262,12 +312,12 @@ task automatic test_misses();
   every_set_replacement();
   w1_queue_port_taken();
   w1_queue_invalidation();
-  translation_meets_layout_miss();
   fill_meets_w1_miss(1'b0);
   replay_before_new();
   tags_exhausted();
   duplicate_fill();
   foreign_fills();
+  translation_meets_layout_miss();
 endtask
 
 // A level-0 request walks onto pages that are not in the PTC while a level-1 request on cold keys
