@@ -30,7 +30,7 @@ define run
 endef
 
 .PHONY: flow-synth flow-cts flow-grt flow-route flow-final flow-floorplan flow-scan flow-pdn flow-place flow-groute flow-ir flow-image \
-        flow-sources flow-check flow-check-fault flow-ci FORCE
+        flow-sources flow-check flow-check-fault flow-ci flow-image-final FORCE
 .DELETE_ON_ERROR:
 FORCE:
 
@@ -46,6 +46,7 @@ flow-place: $(FLOW_DIR)/place.odb
 flow-groute: $(FLOW_DIR)/groute.rpt
 flow-ir: $(FLOW_DIR)/ir.rpt
 flow-image: $(FLOW_DIR)/place.png
+flow-image-final: $(FLOW_DIR)/final.png
 flow-sources: $(FLOW_DIR)/power_sources.toml
 flow-check: $(FLOW_DIR)/check.rpt
 flow-check-fault: $(FLOW_DIR)/check_fault.rpt
@@ -153,3 +154,6 @@ $(FLOW_DIR)/ir.rpt: $(FLOW_DIR)/place.odb $(FLOW_DIR)/power_sources.toml flow/ir
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
 	$(call run,image,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl)
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/image.tcl
+	$(call run,image_final,IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl)
