@@ -23,13 +23,12 @@ report_worst_slack -min
 report_tns
 
 # REPAIR ON ROUTES
-# The routes make wires longer than the placement estimate, so slew, setup and hold are
-# repaired again, and only the touched nets are routed anew.
-set setup_margin 0
+# The routes make wires longer than the placement estimate, so slew and hold are repaired again,
+# and only the touched nets are routed anew. Setup repair on the routes took over 40 s a move
+# at this size (run p10), so setup is left to the tree stage and to repair on the routed database.
 set hold_margin 5
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
