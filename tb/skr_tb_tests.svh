@@ -243,7 +243,7 @@ task automatic error_fill_meets_new_request();
   check_counters();
 endtask
 
-// Five long requests hold every lane behind a low pair_ready, so ten requests on warm keys keep
+// Five long requests hold every lane behind a low pair_ready, so forty requests on warm keys keep
 // returning to their slots. A request on a key whose fill fails then misses among them and parks,
 // at a sweep of edges. Its error fill ends that request alone, and every returning request still
 // gives its own pair.
@@ -274,7 +274,7 @@ task automatic error_fill_meets_returning_requests();
     for (int copy = 0; copy < 5; copy++) offer(long_request, 1);
     wait_offered(400);
     step(8);
-    for (int copy = 0; copy < 10; copy++) offer(warm_request, 1);
+    for (int copy = 0; copy < 40; copy++) offer(warm_request, 1);
     wait_offered(400);
     step(delay);
     offer(error_request, 1);
@@ -287,7 +287,7 @@ task automatic error_fill_meets_returning_requests();
       bench_error($sformatf("error_fill_meets_returning_requests, delay %0d: %0d misses for key %h, expected 1",
                             delay, u_fetch.item_miss_count(KIND_KEY, key), key));
   end
-  $display("error_fill_meets_returning_requests: key %h failed among ten returning requests at 8 delays",
+  $display("error_fill_meets_returning_requests: key %h failed among forty returning requests at 8 delays",
            key);
   check_counters();
 endtask
