@@ -62,14 +62,16 @@ final-check: $(FLOW_DIR)/final.odb
 	  status=$$?; grep -E "^(CHECK|MISS)" $(FLOW_DIR)/final_check.rpt; exit $$status
 
 # SIGN-OFF
-# From a clean checkout: the flow to GDS, the project's own checks on the final database and
-# netlist, then every check of the command. A failing own check does not stop the command's run.
+# From a clean checkout: the flow to GDS, then every check of the command, with the project's own
+# checks on the final database and netlist beside it. A failing own check does not stop the run.
 OWN_CHECKS = final-check scan-shift scan-shift-fault reset-x reset-x-fault
 
 signoff: flow-final
-	@status=0; \
+	@mkdir -p build/signoff; status=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/skr > build/signoff/skr.log 2>&1 & run=$$!; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "OWN CHECK FAIL: $$target"; status=1; }; \
 	done; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/skr || status=1; \
+	wait $$run || status=1; \
+	cat build/signoff/skr.log; \
 	exit $$status

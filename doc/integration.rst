@@ -12,8 +12,19 @@ at every other ``clk`` rising edge. Paths between the two domains are timed as s
 synchroniser, so the two ports must arrive within 25 ps of each other at every corner. The block's
 constraints add those 25 ps to the setup and hold uncertainty between the two clocks.
 
-Each clock has its own tree inside the block. The insertion delays of both trees are given in the
-run records of the routed block, and the parent's tree must balance to them.
+Each clock has its own tree inside the block, and the parent's tree must balance to their
+insertion delays. The ``cfg_clk`` tree is padded at its root to the ``clk`` tree's mean register
+arrival at SS, so the two ports see about the same delay.
+
+===========  ==================  ==================
+clock        SS, 0.63 V, 100 C   FF, 0.77 V, 0 C
+===========  ==================  ==================
+``clk``      320 ps              191 ps
+``cfg_clk``  342 ps              202 ps
+===========  ==================  ==================
+
+These are the mean register arrivals after the tree of run p10, on placement parasitics. The run
+records give the routed figures once sign-off has extracted them.
 
 In scan shift both clocks run at 100 MHz, with ``scan_en`` and ``test_mode`` high.
 

@@ -45,8 +45,8 @@ flow-pdn: $(FLOW_DIR)/pdn.odb
 flow-place: $(FLOW_DIR)/place.odb
 flow-groute: $(FLOW_DIR)/groute.rpt
 flow-ir: $(FLOW_DIR)/ir.rpt
-flow-image: $(FLOW_DIR)/place.png
-flow-image-final: $(FLOW_DIR)/final.png
+flow-image: $(FLOW_DIR)/place.jpg
+flow-image-final: $(FLOW_DIR)/final.jpg
 flow-sources: $(FLOW_DIR)/power_sources.toml
 flow-check: $(FLOW_DIR)/check.rpt
 flow-check-fault: $(FLOW_DIR)/check_fault.rpt
@@ -152,8 +152,8 @@ $(FLOW_DIR)/ir.rpt: $(FLOW_DIR)/place.odb $(FLOW_DIR)/power_sources.toml flow/ir
 	$(call run,ir,$(OPENROAD) -no_init -exit flow/ir.tcl)
 	@grep -E "PSM|Total|drop|Worst|Average" $(FLOW_DIR)/ir.log > $@
 
-$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.odb flow/image.tcl
+$(FLOW_DIR)/place.jpg: $(FLOW_DIR)/place.odb flow/image.tcl
 	$(call run,image,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl)
 
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb flow/image.tcl
+$(FLOW_DIR)/final.jpg: $(FLOW_DIR)/final.odb flow/image.tcl
 	$(call run,image_final,IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/image.tcl)

@@ -3,12 +3,10 @@ set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place
 read_db $out/$stage.odb
 
 # LAYOUT PICTURE
-# Macros, cells and pins without the grid, so the floorplan reads at a glance. The final picture
-# keeps the signal routing.
+# Macros, cells and pins without the grid and the wires, so the floorplan reads at a glance. At
+# more than 0.2 um a pixel the viewer leaves the standard cells out.
 set hidden {}
-set controls {"Nets/Power" "Nets/Ground" "Misc/Instances/Pins"}
-if {$stage eq "place"} { lappend controls "Shape Types/Routing/*" }
-foreach control $controls {
+foreach control {"Nets/Power" "Nets/Ground" "Misc/Instances/Pins" "Shape Types/Routing/*"} {
   lappend hidden -display_option [list $control false]
 }
-save_image -width 1000 {*}$hidden $out/$stage.png
+save_image -resolution 0.2 {*}$hidden $out/$stage.jpg

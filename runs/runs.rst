@@ -16,7 +16,17 @@ p05  69243ba  power grid
 p06  9cec66d  global route  -191.3    -120.3          0              24,453    84,292
 p07  e89caaf  placement     -275.0    -290.1                         24,481    83,361
 p08  5d18d04  placement     -241.1    -213.3                         24,432    83,313
+p09  5d18d04  detailed      -306.4    -381.7    5.0   0         (1)  24,854    83,313
+              route
+p10  d143c20  detailed      -62.3     -7.6      5.0   0         (2)  25,075    85,616
+              route
 ===  =======  ============  ========  ========  ====  ========  ===  ========  =======
+
+From p09 on, slack is with propagated clocks after the tree, at SS and FF together, and area is
+the standard cell area after the last repair. The figures of p09 and p10 are those of the global
+route, since neither detailed route finished. p09 had no setup repair. (1) p09 was stopped in the
+second iteration of the detailed route, after 27,776 violations in the first. (2) p10's detailed
+route had 5,440 violations after its third iteration when this table was written.
 
 Empty cells were not measured at that stage. At global route the worst slack is -1,302.5 ps in p03
 and -231.6 ps in p06. Run p05 redrew only the grid of p03's placement, to measure IR drop.

@@ -6,9 +6,13 @@ underlying keys down to direct keys (at most two signature levels), translates p
 one segment pair (data segment and guard segment) per piece. It is one flat block in ASAP7 at
 900 MHz (SS, 0.63 V, 100 C) with 16 SRAM macros.
 
-![placed layout, run p06](runs/p06-placement.png)
+![layout after the clock tree, run p10](runs/p10-clock-tree.jpg)
 
-Placement of run p06 (`runs/p06-placement.rst`): the 16 macros in one row on the south edge, logic in the band above.
+Run p10 after the clock tree (`runs/p10-full-flow.rst`): the 16 macros in one row on the south
+edge in pipeline order, from the sequencer's register files and the KCC in the west to the PTC in
+the east, with the logic in the band above and in the channels. The request, fill and miss pins
+are on the west edge, the pair pins on the east edge, and clocks, resets, CSR and scan pins on
+the eastern half of the north edge.
 
 The specification is in `doc/` (reStructuredText): `doc/spec.rst` (function, formats, pipeline,
 clocks and units), `doc/interface.rst` (ports, registers, ordering rules), `doc/physical.rst`
@@ -17,56 +21,67 @@ clocks and units), `doc/interface.rst` (ports, registers, ordering rules), `doc/
 
 ## Status
 
-The design is not signed off. It is built at full size (five lanes, all 16 macros) and taken
-through placement. Clock tree synthesis, routing, GDS and the whole sign-off run are not built
-yet. Every bench run passes on the RTL, with coverage and mutants above their bars, and the
-early sign-off passes on the placed database. What is still missed stands in `signoff/pending`
-with its figure:
+The design is not signed off. The RTL is frozen at `d143c20` (see below). The frozen design is
+built at full size (five lanes, all 16 macros) through clock trees, timing repair and global
+routing (run p10), and the flow's stages for detailed routing, fill and GDS exist. The detailed
+route of p10 did not finish in this session (5,440 violations after its third iteration), so
+there is no final database or GDS yet and no whole sign-off run. Every bench run passes on the
+RTL, with coverage and mutants above their bars, the early sign-off passes on the placed and the
+clock-tree databases, and the scan shift and reset simulations pass on the placed netlist.
 
-- placed setup slack is -241 ps at SS against about -55 ps allowed at this stage,
-- 83,313 cells at synthesis against the planned 48,000 (the size bar allows 72,000),
-- the OpenROAD estimate of static IR drop on VSS is 2.94% against 2%, at the register files.
+What is still missed stands in `signoff/pending` with its figure. Known weaknesses of the
+verification are listed in `doc/design_review.rst` and below.
 
-Known weaknesses of the verification are listed in `doc/design_review.rst` and below.
+## RTL freeze
+
+The RTL is frozen at commit `d143c20`. After it, an RTL change needs a reason from a report, a
+review or a failing test. The die outline of the frozen RTL, from the 53% starting utilisation of
+the floorplan script (run p10), is 300.24 x 150.12 um (45,072 um2, core 295.92 x 145.80 um), twice
+as wide as tall, and can join the limits as a goal on `die_area_um2`.
 
 ## Targets and results
 
 Figures name the run that made them: flow runs are in `runs/runs.rst`, bench figures come from
-`signoff run --only lock,design,bench,coverage,mutants` on the commit given. IR figures rest on the
-typical-only SRAM views and OpenROAD's own analysis, so they are estimates.
+`signoff run --only lock,design,bench,coverage,mutants` on the commit given. Figures that rest on
+the typical-only SRAM views (every timing, power and IR figure) are estimates in that respect.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock `clk` | 1.111 ns at SS, 0.63 V, 100 C | worst setup slack -241 ps at placement, ideal clocks (missed) | p08, 5d18d04 |
-| clock `cfg_clk` | 2.222 ns, related to `clk` | constrained, early sign-off passes | p08, 5d18d04 |
-| uncertainty | setup 33 ps, hold 8 ps (+25 ps between clocks) | in `constraints/`, sdc check passes | p08, 5d18d04 |
-| port budgets | req 444 ps, fill 555 ps, miss and pair 500 ps, AXI 1.11 ns | as specified, sdc check passes | p08, 5d18d04 |
-| first pair latency | 12 cycles at most | 11 cycles | bench, 5d18d04 |
-| signature requests | 500 per 1,000 cycles at least | 500 | bench, 5d18d04 |
-| segment pairs | 1,000 per 1,000 cycles at least | 1,000 | bench, 5d18d04 |
-| size | about 48,000 cells | 83,313 cells at synthesis (missed) | p08, 5d18d04 |
-| SLVT share | 25% of cells at most | 0% (97,654 LVT, 418 RVT placed) | p08, 5d18d04 |
-| utilisation | 53% at the start | 52.1% at floorplan, 58% placed | p08, 5d18d04 |
-| outline | twice as wide as tall | 298.08 x 149.04 um | p08, 5d18d04 |
-| routing layers | signals M1 to M7, M8 and M9 power | held by `make check` | p08, 5d18d04 |
-| global route | no overflow | 0 overflow | p06, 9cec66d |
-| static IR drop | 2% per rail | VDD 1.96%, VSS 2.94% (estimate, missed) | p06, 9cec66d |
-| coverage | 90% lines and branches | pass | bench, 9cec66d |
-| mutants | 26 of 30, 14 of 20 in control | pass, two survivors | bench, 5d18d04 |
+| clock `clk` | 1.111 ns at SS, 0.63 V, 100 C | worst setup slack -20.5 ps after the tree and repair (-6.4 ps on functional paths), -62.3 ps (-43.7 ps functional) on the global routes; routed figure still to come | p10, d143c20 |
+| hold | 8 ps uncertainty, SS and FF | +8.3 ps after the tree, +5.0 ps on the global routes | p10, d143c20 |
+| clock `cfg_clk` | 2.222 ns, related to `clk` | tree padded to the `clk` mean arrival (21 ps late at SS) | p10, d143c20 |
+| insertion delay | given to the parent | `clk` 320 ps, `cfg_clk` 342 ps at SS (placement parasitics) | p10, d143c20 |
+| uncertainty | setup 33 ps, hold 8 ps (+25 ps between clocks) | in `constraints/`, sdc check passes | p10, d143c20 |
+| port budgets | req 444 ps, fill 555 ps, miss and pair 500 ps, AXI 1.11 ns | as specified, sdc check passes | p10, d143c20 |
+| first pair latency | 12 cycles at most | 11 cycles | bench, cf026cd |
+| signature requests | 500 per 1,000 cycles at least | 500 | bench, cf026cd |
+| segment pairs | 1,000 per 1,000 cycles at least | 1,000 | bench, cf026cd |
+| size | about 48,000 cells | 85,616 cells at synthesis (missed) | p10, d143c20 |
+| SLVT share | 25% of cells at most | 0.0% at placement (96,792 LVT, 494 RVT, 2 SLVT) | p10, d143c20 |
+| utilisation | 53% at the start | 52.6% at floorplan, 57.0% placed, 58% after the tree | p10, d143c20 |
+| outline | twice as wide as tall | 300.24 x 150.12 um | p10, d143c20 |
+| routing layers | signals M2 to M7, M8 and M9 power | held by `make check`; detailed route on M2 to M7 | p10, d143c20 |
+| global route | no overflow | 0 overflow | p10, d143c20 |
+| static IR drop | 2% per rail | VDD 1.96%, VSS 2.94% (estimate on an earlier placement, missed) | p06, 9cec66d |
+| scan | 8 chains, none ending on a synchroniser | 7 x 1,705 or 1,706 flops on `clk`, 136 on `cfg_clk`; shift simulation passes on the placed netlist | p10, d143c20 |
+| reset | no control output unknown after reset | four-state simulation passes on the placed netlist | p10, d143c20 |
+| coverage | 90% lines and branches | pass | bench, cf026cd |
+| mutants | 26 of 30, 14 of 20 in control | pass, two survivors | bench, cf026cd |
 | protocol models | no error, deadlock or livelock | pass, 4 runs, 10 broken variants caught | `make model` |
 
 ## Use
 
 The sign-off tool is the machine's `signoff` command (`signoff help`), which the project needs
-together with Yosys, OpenROAD, Verilator and the ASAP7 platform of OpenROAD-flow-scripts, all as
-installed on the build machine. The test command that CI runs is
+together with Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
+OpenROAD-flow-scripts, all as installed on the build machine. The test command that CI runs is
 
     bash .ci/run
 
 It runs the reference model test, checks that the committed test cases are current, runs
-`signoff run signoff/skr.toml --only lock,design,bench,mutants`, takes the flow through placement
-(`make place`), holds the placed design to the floorplan and scan targets (`make check`), and runs
-`signoff run --early` on the placed database.
+`signoff run signoff/skr.toml --only lock,design,bench,coverage,mutants`, takes the flow through
+placement (`make place`), holds the placed design to the floorplan and scan targets (`make check`),
+runs `signoff run --early` on the placed database, and simulates a shift through every scan chain
+and a four-state reset of the placed netlist in Icarus.
 
 | command | what it does |
 |---|---|
@@ -77,9 +92,25 @@ It runs the reference model test, checks that the committed test cases are curre
 | `make place` | synthesis, floorplan, scan flops, power grid, placement (`build/flow/`) |
 | `make check` | floorplan and scan targets on the placed database, and the check's own fault case |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | the whole sign-off run |
+| `make flow-final` | clock trees, global and detailed route, fill, final database, netlist and GDS |
+| `make gate-checks` | scan shift and four-state reset simulations of `build/flow/final.v`, with the fault case of each |
+| `make power-sources` | regenerate the bump feed points in `signoff/skr.power.toml` from the grid |
+| `make signoff` | the flow to GDS, the own checks (final targets, scan shift, reset), then every check of `signoff` |
 
-`build/` is a scratch folder; every result rebuilds from the committed files.
+`build/` is a scratch folder; every result rebuilds from the committed files. The flow to the
+global route takes about 50 minutes at 8 threads (run p10). The detailed route of p10 ran for more
+than 90 minutes at 14 threads without finishing, and peaked at 39 GB.
+
+## Own checks
+
+`signoff` does not trace scan chains, judge the Vt mix or the floorplan targets, so the project
+has its own scripts. Each has a case on which it must fail.
+
+| script | checks | fault case |
+|---|---|---|
+| `scripts/check_floorplan.tcl` | utilisation, outline, macro row and orientation, keep-outs, pin sides and layers, supplies, scan chains, SLVT at most 25% (final database) | the first plan's macro stack (`make check`) |
+| `scripts/scan_shift.py` | a walking 1 and a random word shifted through every chain of the netlist, chain lengths and inversions | one chain cut in a copy of the netlist |
+| `scripts/reset_x.py` | no control output unknown after both resets, from an all-X start, and a defined ID read | the same run with no reset |
 
 ## Known weaknesses
 
@@ -87,15 +118,18 @@ It runs the reference model test, checks that the committed test cases are curre
   ones. Neither the protocol models (which have as many buffer entries as tags) nor the bench
   check it.
 - No test case has a key, a layout and a translation that share an identifier.
-- Invalidations racing lookups are checked through pair correctness only, and `scan_out` is not
-  checked by the bench (scan chains are stitched in the flow after placement).
+- Invalidations racing lookups are checked through pair correctness only.
 - The bench's reset bounds (no transfer from the third edge after a reset pin falls, ready back
   within 264 edges of its release) are its reading of the specification.
 - The protocol models leave out translation misses, level-2 lookups and a third request slot
   (`doc/protocol.rst`).
-- Mutants with no test yet: the CI draw on 5d18d04 leaves `skr_seq.sv` line 670 (`layout_missed`
-  stuck at 0 in the translation-miss grant) and line 1547 (a slot state bit in the error wake-up), and an earlier draw on 9cec66d left line 884 (which
-  needs several requests waiting on one missing layout) and line 1359 (the reset of the
-  sequencer's lane state, which needs a core reset while every lane is busy). Six pseudo-LRU
-  survivors of that earlier draw are caught by the `every_set` case.
-- Gate-level simulation, equivalence, crossings and every layout check wait for a routed layout.
+- Two mutants survive the CI draw on `cf026cd`, both in `rtl/skr_seq.sv`, and the bench cases
+  written for them (`translation_meets_layout_miss`, `error_fill_meets_new_request`,
+  `error_fill_meets_returning_requests`) pass without catching them:
+  - `layout_missed` stuck at 0 in the translation-miss grant. It only sends a translation miss one
+    cycle earlier, and the specification fixes neither the timing nor the order of misses.
+  - bit 0 of a slot state stuck at 1 in the error wake-up. It matters only for a slot on its way
+    to its first lookup that still records the failing fill's tag and then finds no lane. This
+    reading of the RTL is not confirmed in simulation.
+- The flow leaves `scan_en` free so that shift paths get hold repair, so in the flow its path to
+  the clock gates is timed at 900 MHz. Sign-off times it only in `shift`.
