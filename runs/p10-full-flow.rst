@@ -78,7 +78,32 @@ Detailed route
    0           37,116                30 min
    1            7,071                33 min (beside a CI run)
    2            5,440                21 min (M2 eolKeepOut 2,040, M3 spacing 1,082, M2 EOL 434)
+   3              192                15 min
+   4               14                 2 min
+   5 to 10          7                 1.5 min each
    peak memory 39 GB
 
-The violations sit mostly on M2 and M3, where the cell pins are dense (M2 carries 184 mm of wire and
-M3 296 mm, against 62 mm on M5). The route continues from ``grt.odb``, which is kept.
+The route was stopped in its eleventh iteration, with 7 violations left that no iteration changed.
+The router goes on to its 64th iteration unless the count reaches zero, which would have taken
+another 80 minutes, so ``drt.tcl`` now ends at the twelfth. The report of the tenth iteration
+(``drt_drc.rpt-10.rpt``) shows two causes, both in the floorplan:
+
+::
+
+   Metal Spacing  inst:u_kcc/u_tag2.u_macro  net:u_kcc/u_tag3.rdata[0]  M4 (105.428, 44.160)
+   Metal Spacing  inst:u_kcc/u_tag0.u_macro  net:u_kcc/u_tag1.rdata[0]  M4 (45.252, 44.160)
+   Metal Spacing  inst:u_ldc/u_bank0.u_macro net:u_ldc/u_bank1.rdata[0] M4 (148.888, 44.160)
+   Metal Spacing  inst:u_backend/u_ptc/u_bank0.u_macro  net:u_backend/u_ptc/u_bank2.rdata[0]  M4
+   Metal Spacing  inst:u_backend/u_ptc/u_bank1.u_macro  net:u_backend/u_ptc/u_bank3.rdata[0]  M4
+   Metal Spacing and Lef58EolKeepOut  net:clk  net:csr_araddr[5]  M5 (153.096, 149.920)
+
+* Five macros stand on top of another of their master with no gap. The top pin of the lower macro
+  (``rdata[0]`` on M4, at 44.16 um) then lies closer to the upper macro's obstruction than M4
+  spacing allows, and no route to that pin can be legal. Stacked macros need a gap of at least
+  one M4 spacing, so the floorplan must move the upper macro of each stack up by a few tracks.
+* ``clk`` is placed by hand at 1 um into the allowed span of the north edge, off the M5 track
+  grid, and the pin placer put ``csr_araddr[5]`` on the next track, too close. The clock pins must
+  be placed on M5 tracks, with the next track left empty.
+
+Both fixes move macros or pins, so they need the flow again from the floorplan. The grid,
+placement and clock tree of p10 stay in ``build/flow`` for comparison.

@@ -26,7 +26,8 @@ From p09 on, slack is with propagated clocks after the tree, at SS and FF togeth
 the standard cell area after the last repair. The figures of p09 and p10 are those of the global
 route, since neither detailed route finished. p09 had no setup repair. (1) p09 was stopped in the
 second iteration of the detailed route, after 27,776 violations in the first. (2) p10's detailed
-route had 5,440 violations after its third iteration when this table was written.
+route was stopped in its eleventh iteration at 7 violations, which two faults of the floorplan
+cause (stacked macros with no gap, and a clock pin off the M5 tracks).
 
 Empty cells were not measured at that stage. At global route the worst slack is -1,302.5 ps in p03
 and -231.6 ps in p06. Run p05 redrew only the grid of p03's placement, to measure IR drop.

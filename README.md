@@ -24,10 +24,17 @@ clocks and units), `doc/interface.rst` (ports, registers, ordering rules), `doc/
 The design is not signed off. The RTL is frozen at `d143c20` (see below). The frozen design is
 built at full size (five lanes, all 16 macros) through clock trees, timing repair and global
 routing (run p10), and the flow's stages for detailed routing, fill and GDS exist. The detailed
-route of p10 did not finish in this session (5,440 violations after its third iteration), so
-there is no final database or GDS yet and no whole sign-off run. Every bench run passes on the
-RTL, with coverage and mutants above their bars, the early sign-off passes on the placed and the
-clock-tree databases, and the scan shift and reset simulations pass on the placed netlist.
+route of p10 was stopped at 7 violations that no further iteration changed. They come from two
+faults of the floorplan: five macros stacked on another of their master with no gap, so the lower
+macro's top pin sits closer to the upper macro than M4 spacing allows, and the `clk` pin placed off the M5 track grid next to a
+CSR pin. Both need the flow again from the floorplan, so there is no final database or GDS yet and
+no sign-off run on a routed layout.
+
+A whole `signoff run` on this build (commit `9df7f92`, without a final database) passes lock,
+design, bench, coverage, mutants and the goals, leaves size open at 85,255 cells, and leaves every
+check that reads the final database open. Every bench run passes on the RTL, the early sign-off
+passes on the placed and the clock-tree databases, and the scan shift and reset simulations pass
+on the placed netlist.
 
 What is still missed stands in `signoff/pending` with its figure. Known weaknesses of the
 verification are listed in `doc/design_review.rst` and below.
