@@ -20,10 +20,10 @@ over the core area, with the outline twice as wide as tall.
 item                                   value
 =====================================  ==============
 macro area (16 macros)                 11,704 um2
-standard cells at synthesis            10,632 um2
-core area                              42,828 um2
-core                                   294.84 x 145.26 um
-outline (2:1)                          299.16 x 149.58 um
+standard cells at synthesis            10,804 um2
+core area                              43,145 um2
+core                                   295.92 x 145.80 um
+outline (2:1)                          300.24 x 150.12 um
 die margin on every side               2.16 um
 =====================================  ==============
 
@@ -33,9 +33,10 @@ synthesised netlist, the core height is ``sqrt((A + 11,704) / 0.53 / 2)``, round
 rows of 0.27 um. The margin of 2.16 um is a whole number of rows and of M4 tracks (0.048 um), so
 macros placed flush with the core's south edge have their pins on track.
 
-The floorplan script computes the core from the netlist at every run. It will be fixed at RTL
-freeze. The figures above are those of run p06. Scan flops, the port buffers and placement
-repair add about 5 points to the utilisation (57% after placement).
+The floorplan script computes the core from the netlist at every run. The figures above are
+those of the frozen RTL (run p10), whose outline is 300.24 x 150.12 um. Scan flops, the port
+buffers and placement repair add about 4 points to the utilisation (57.0% after placement), and
+the clock trees and hold buffers one more.
 
 Macro placement
 ---------------
