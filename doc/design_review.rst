@@ -156,3 +156,26 @@ that covers each row, as it is named in this repository.
      - high
      - Replays go before new requests.
      - Message model run ``msgs_new_first``; bench run ``test=misses``.
+   * - DR-22
+     - The ``cfg_clk`` tree has about 140 sinks against some 9,800 on ``clk``, so built alone it
+       reaches its registers about 200 ps earlier, and every path between the two clocks needs
+       hold buffers or loses setup time.
+     - medium
+     - A chain of buffers at the ``cfg_clk`` root delays its tree to the ``clk`` tree's mean
+       register arrival at SS (``flow/balance.tcl``).
+     - Runs p09 (206 ps apart without the chain, hold -204 ps after the tree) and p10 (21 ps apart
+       with it, hold -49 ps after the tree, +8 ps after repair).
+   * - DR-23
+     - Macros stacked on another of their master with no gap leave the lower macro's top pin
+       (``rdata[0]`` on M4) closer to the upper macro than M4 spacing allows, so that pin has no
+       legal route.
+     - high
+     - Stacked macros stand a few M4 tracks apart. Open: the floorplan still stacks them with no
+       gap.
+     - Run p10, detailed route (five M4 spacing violations that no iteration removed).
+   * - DR-24
+     - The ``clk`` pin is placed by hand off the M5 track grid, and the pin placer puts a CSR pin on
+       the next track, too close.
+     - medium
+     - Clock pins go on M5 tracks with the next track left free. Open: not yet in the floorplan.
+     - Run p10, detailed route (``clk`` against ``csr_araddr[5]``).
