@@ -176,6 +176,6 @@ that covers each row, as it is named in this repository.
    * - DR-24
      - The ``clk`` pin is placed by hand off the M5 track grid, and the pin placer puts a CSR pin on
        the next track, too close.
-     - medium
+     - high
      - Clock pins go on M5 tracks with the next track left free. Open: not yet in the floorplan.
      - Run p10, detailed route (``clk`` against ``csr_araddr[5]``).
