@@ -68,17 +68,22 @@ final-check: $(FLOW_DIR)/final.odb
 # SIGN-OFF
 # From a clean checkout: the flow to GDS, then every check of the command, with the project's own
 # checks on the final database and netlist beside it. A failing own check does not stop the run.
+# The ECO revision is built on the routed base and signed off beside the base's run, each run
+# with SIGNOFF_THREADS threads.
 OWN_CHECKS = final-check scan-shift scan-shift-fault reset-x reset-x-fault
+SIGNOFF_THREADS ?= 7
 
 signoff: flow-final flow-sources
 	@mkdir -p build/signoff; status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/skr > build/signoff/skr.log 2>&1 & run=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out build/signoff/skr > build/signoff/skr.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > build/signoff/eco.log 2>&1 & eco=$$!; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "OWN CHECK FAIL: $$target"; status=1; }; \
 	done; \
 	wait $$run || status=1; \
 	cat build/signoff/skr.log; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	wait $$eco || status=1; \
+	cat build/signoff/eco.log; \
 	exit $$status
 
 # HAND-OFF

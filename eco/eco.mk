@@ -86,7 +86,7 @@ eco-gate-checks: $(ECO_DIR)/final.odb
 # The revision's own sign-off run, with the pin check and the gate-level checks beside it.
 eco-signoff: eco-final
 	@mkdir -p $(dir $(ECO_SIGNOFF_DIR)); status=0; \
-	signoff run $(ECO_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO_DIR) -j $(THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) \
+	signoff run $(ECO_CONFIG) -D base=$(ECO_BASE) -D eco=$(ECO_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) \
 	  > $(ECO_SIGNOFF_DIR).log 2>&1 & run=$$!; \
 	for target in eco-check eco-gate-checks; do \
 	  $(MAKE) --no-print-directory $$target || { echo "OWN CHECK FAIL: $$target"; status=1; }; \

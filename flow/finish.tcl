@@ -4,9 +4,9 @@ set_thread_count $threads
 
 source $platform_dir/liberty_suppressions.tcl
 source [file dirname [info script]]/corners.tcl
-read_db $out/eco.odb
+read_db $out/repair.odb
 source $platform_dir/setRC.tcl
-read_sdc $out/eco.sdc
+read_sdc $out/repair.sdc
 set_propagated_clock [all_clocks]
 
 # FILL

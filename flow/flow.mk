@@ -120,8 +120,6 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
 	$(call run,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 
 # VT SWAPS AND HOLD BUFFERS ON THE EXTRACTED ROUTES
-# Not yet ahead of fill: the stage has been tried on a copy of run p12's routes, and its hold
-# buffers' route has not yet finished there.
 $(FLOW_DIR)/repair.key: $(FLOW_DIR)/eco.odb FORCE
 	$(call stamp,$@,$< $(FLOW_DIR)/eco.sdc $(FLOW_DIR)/eco.spef flow/eco_repair.tcl flow/corners.tcl $(FLOW_COMMON))
 
@@ -129,8 +127,8 @@ $(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.key
 	$(call run,repair,$(OPENROAD) -no_init -exit flow/eco_repair.tcl)
 
 # FILL AND FINAL VIEWS
-$(FLOW_DIR)/finish.key: $(FLOW_DIR)/eco.odb FORCE
-	$(call stamp,$@,$< $(FLOW_DIR)/eco.sdc flow/finish.tcl flow/corners.tcl $(FLOW_COMMON))
+$(FLOW_DIR)/finish.key: $(FLOW_DIR)/repair.odb FORCE
+	$(call stamp,$@,$< $(FLOW_DIR)/repair.sdc flow/finish.tcl flow/corners.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.key
 	$(call run,finish,$(OPENROAD) -no_init -exit flow/finish.tcl)

@@ -30,9 +30,11 @@ report_tns
 # The routes make wires longer than the placement estimate, so slew and hold are repaired again,
 # and only the touched nets are routed anew. Setup repair on the routes took over 40 s a move
 # at this size (run p10), so setup is left to the tree stage and to repair on the routed database.
+# Slew keeps 25% in hand: in run p12 a KCC net of 87 loads passed here with 10% and reached
+# 347 ps against 320 ps on the extracted routes, so the estimate here was at least 17% low.
 set hold_margin 5
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 source [file dirname [info script]]/macro_hold.tcl
 macro_hold_margin on
 repair_timing -hold -hold_margin $hold_margin

@@ -30,6 +30,17 @@ foreach line [split [tee -q -s result.string select -list t:skr_* %M] "\n"] {
   setattr -mod -set keep_hierarchy 1 $line
 }
 
+# ARRAYS
+# Arrays become registers word by word, straight after the processes, before any pass that may
+# share, widen or re-order their words. Their flops then carry the RTL's array names and word
+# order, which the register match between RTL and netlist needs.
+yosys proc
+opt_expr -keepdc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # GENERIC
 # No FSM extraction: re-encoded state registers have no partner in the RTL, and the register
 # match between RTL and netlist then fails for them and for their fan-out.
