@@ -87,8 +87,26 @@ crossings 4 of 4). The whole run ended::
 
 The routing check found 21 spacing markers on M2 to M4 (corner spacing, end-of-line keep-out,
 metal spacing), each between a rerouted fill net and a held net, all inside 15 um of the west
-edge between y = 103 and 117 um. That is where the fill nets left their old pins. The detailed
-router saw the held nets only as the special wires of the window, and the markers sit where the
-new wires meet those shapes; the router's own check after the ECO reported none. How the held
-shapes differ from what sign-off reads is not yet known. The revision has not had a run with
-``--record``, so the record check has no row to compare.
+edge between y = 103 and 117 um. That is where the fill nets left their old pins. The held nets
+had been given to the detailed router as special wires cut to the window, without their line
+ends and the router's patches, so the new wires kept the spacing to shapes that were shorter
+than the real ones.
+
+Second run
+----------
+
+eco/fill_pins.tcl now hands the held wires over with their real line ends and patches. The
+revision was built again on the same base and the whole sign-off run repeated, still without
+``--record``. The routing check ended::
+
+   FAIL  routing      6 of 7 items passed, 3446 s
+           pass opens: 0 of 105602 signal nets open
+           pass rules: 0 violations
+           pass shorts: 0 shorts
+           fail pending/*: nothing fails under the pending row skr_eco:routing: remove the row
+   SIGNOFF FAIL skr_eco (not signed off): 26 passed; failed: routing; open: rtl, slack,
+   electrical, record; not applicable: antenna, levels, faults
+
+The routing miss was only the pending row written after the first run, and the row is removed.
+The share of changed cells is 0.0029% (3 resized, 0 added or moved; 162 nets rerouted). rtl,
+slack and electrical stay open on the base's causes, and record on the missing row.

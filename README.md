@@ -41,9 +41,9 @@ The flow now buffers every `scan_in` port as well, for the hold miss and the por
 no run has taken that change to a layout yet. The ECO revision (`eco/`, `signoff/skr_eco.toml`,
 `runs/e01-eco-revision.rst`) was built on run p12's routed database: three cells swapped
 (0.003%) give the pair outputs +16.7 ps against their 611 ps budget, and the fill bus moved to the
-western half of the north edge with 162 nets rerouted and no cell changed. Its sign-off carries
-the base's open classes and adds 21 spacing markers where the rerouted fill nets leave the west
-edge. Release 1.0 is not marked.
+western half of the north edge with 162 nets rerouted and no cell changed. Its second sign-off run
+(`runs/e01-eco-revision.rst`) passes routing with 0 violations and carries the base's open
+classes; the revision has no row yet in `runs/signoff.csv`. Release 1.0 is not marked.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ Timing, power and IR figures rest on the typical-only SRAM views and are estimat
 | size | 86,000 cells planned (the requirements estimated about 48,000); 172,000 at most | 86,202 cells at synthesis, 85,833 by the size check | 3 cells changed (0.003%, at most 3%) |
 | outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 52.2% at floorplan, 58.5% final | same outline |
 | SLVT share | 25% of cells at most | 4.1% (96,089 LVT, 3,777 RVT, 4,315 SLVT) | 4.1% |
-| routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; 21 spacing markers by sign-off (missed) |
+| routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; 0 violations (second sign-off run) |
 | static IR drop | 2% per rail | VDD 1.31%, VSS 1.50% | VDD 1.31%, VSS 1.50% |
 | scan | 8 chains, shift on the final netlist | 7 chains of 1,703 or 1,704 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
@@ -142,5 +142,4 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 
 ## Release
 
-Release 1.0 is not marked: the base revision is not signed off and the ECO revision has not been
-built. It follows once `make signoff` gives the figures above on both revisions.
+Release 1.0 is not marked: neither revision is signed off. It follows once `make signoff` gives the figures above on both revisions.
