@@ -228,7 +228,9 @@ inputs changes.
 ================  =========================  ================================================
 target            script                     work
 ================  =========================  ================================================
-flow-synth        synth.tcl (Yosys)          read_slang, units kept as hierarchy, LVT mapping
+flow-synth        synth.tcl (Yosys)          read_slang, arrays mapped to word registers,
+                                             units kept as hierarchy, no FSM extraction,
+                                             LVT mapping
 flow-floorplan    floorplan.tcl              outline, macro row, rows, taps, pins
 flow-scan         scan.tcl                   scan flops
 flow-pdn          pdn.tcl                    power grid to M9
@@ -244,7 +246,10 @@ flow-grt          grt.tcl                    global route, repair on the routes
 flow-route        drt.tcl                    detailed route on M2 to M7, antenna check
 flow-eco          eco.tcl                    extraction (OpenRCX), setup and hold repair on
                                              the routed database, reroute of touched nets
-flow-final        finish.tcl, gds.py         fillers, final database, DEF, netlists, GDS
+flow-repair       eco_repair.tcl             Vt swaps of like footprint on the extracted
+                                             routes, hold buffers with an incremental route
+flow-final        finish.tcl, gds.py         fillers on the repaired database, final
+                                             database, DEF, netlists, GDS
 flow-groute       groute.tcl                 trial global route and timing on its wires
 flow-sources      power_sources.tcl          bump feed points for sign-off and ir.tcl
 flow-ir           ir.tcl                     static drop estimate
