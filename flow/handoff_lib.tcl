@@ -31,5 +31,7 @@ read_spef $views/skr.spef
 
 report_worst_slack -max
 report_worst_slack -min
+# The worst hold path of the session, since without the drivers it differs from sign-off's
+report_checks -path_delay min -group_path_count 1 -fields {slew cap} -digits 2
 write_timing_model -library_name skr_$corner -cell_name skr $views/skr_$corner.lib
 puts "HANDOFF timing view $views/skr_$corner.lib"
