@@ -14,11 +14,13 @@ RTL_INCLUDES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) FLOW_SDC=$(FLOW_SDC) SKR_SCAN_FREE=1 TMPDIR=/tmp
 FLOW_COMMON = flow/settings.tcl
 
-# stamp KEY, INPUTS: rewrite KEY only when the inputs' content differs
+# stamp KEY, INPUTS: rewrite KEY only when the inputs' content differs. The new hash goes to a
+# file of this shell's own, since two makes may stamp the same key at once (make signoff builds
+# the ECO revision beside the base's own checks).
 define stamp
 	@mkdir -p $(FLOW_DIR)
-	@sha256sum $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; sha256sum $(2) | sha256sum > $$new; \
+	  if cmp -s $$new $(1); then rm -f $$new; else mv -f $$new $(1); fi
 endef
 
 # run STAGE, COMMAND: log the stage and its wall time
