@@ -293,8 +293,11 @@ proc try_swap {cell target endpoint purpose} {
   global setup_margin hold_margin min_gain slvt_cells slvt_limit logic_cells moves tried
   set inst [sta::sta_to_db_inst $cell]
   set from [[$inst getMaster] getName]
-  if {[dict exists $tried "[$inst getName] $target"]} { return 0 }
-  dict set tried "[$inst getName] $target" 1
+  # A swap refused for one endpoint may still help another, whose worst path runs through the
+  # cell, so a refusal holds only for the endpoint it was judged on, and only in this round.
+  set key "[get_full_name $endpoint] [$inst getName] $target"
+  if {[dict exists $tried $key]} { return 0 }
+  dict set tried $key 1
   set slvt_change [expr {([flavour $target] eq "SL") - ([flavour $from] eq "SL")}]
   if {$slvt_change > 0 && $slvt_cells + 1 > $slvt_limit * $logic_cells} { return 0 }
 
@@ -329,12 +332,15 @@ proc try_swap {cell target endpoint purpose} {
 
 # Work along the worst path to each endpoint below the target, one swap at a time, and find the
 # path again after each swap, since the worst path may then run elsewhere. Rounds repeat while
-# any swap is kept, and no cell is offered the same master twice.
+# any swap is kept. Within a round no cell is offered the same master twice for one endpoint; in
+# run p13 a cell refused once was never offered again, and the last endpoint (-1.09 ps) kept
+# five LVT cells on its path whose SLVT swap each gave it +1.8 ps with no pin losing.
 proc repair_endpoints {purpose check target} {
   global flavour_rank alternatives
   set slack_property [expr {$check eq "max" ? "slack_max" : "slack_min"}]
   set kept 0
   for {set round 1} {$round <= 10} {incr round} {
+    set ::tried [dict create]
     set round_moves 0
     set endpoints [endpoints_below $check $target]
     set done 0
