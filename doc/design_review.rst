@@ -186,12 +186,12 @@ that covers each row, as it is named in this repository.
        ``fsm``), so the netlist's state registers have no partner in the RTL and the proof that the
        final netlist matches the RTL cannot close.
      - high
-     - Open. Synthesis runs without FSM extraction since run p12, and the state registers now keep
-       their names, but arrays that synthesis turns into memories and maps to flops still get
-       other names (``u_seq`` ``slot_state`` words widened to 16 bits). Next: keep such arrays as
-       registers from the start.
+     - Synthesis runs without FSM extraction (from run p12), and maps arrays to word registers
+       straight after the processes, before any pass can share, widen or re-order their words
+       (from run p13), so every flop carries its RTL register's name (``flow/synth.tcl``).
      - Run p11, sign-off rtl check (273 RTL and 299 netlist registers without a partner); run p12,
-       the same check (230 and 223, 3,786 registers differing in all).
+       the same check (230 and 223, 3,786 registers differing in all); run p13, rtl passes 7 of 7
+       (184 of 38,244 compare points rest on random cycles).
    * - DR-26
      - The scan stitching connects each ``scan_out`` port straight to the last flop's output and
        removes the RTL's tied buffer, so four ports have no output buffer.
@@ -199,7 +199,8 @@ that covers each row, as it is named in this repository.
      - Every ``scan_out`` port gets a buffer at its pin after stitching (``flow/place.tcl``). Run p12
        showed the same fault on ``scan_in[2]``, so every ``scan_in`` port now gets one too.
      - Run p11, sign-off electrical check (``scan_out[2]``, ``[3]``, ``[4]``, ``[7]``); run p12, no
-       ``scan_out`` port fails, and ``scan_in[2]`` does (port buffers, and 2.0 ps of hold at SS).
+       ``scan_out`` port fails, and ``scan_in[2]`` does (port buffers, and 2.0 ps of hold at SS);
+       run p13, electrical passes 13 of 13 and hold passes at every corner.
    * - DR-27
      - The VSS feed has 351 bump points against 630 for VDD, and the register files in the
        south-west corner sit far from them.

@@ -22,6 +22,8 @@ p10  d143c20  detailed      -62.3     -7.6      5.0   0         (2)  25,075    8
               route
 p11  d143c20  sign-off      -61.9     -1.4      -7.4  0         0    25,092    85,616
 p12  3078829  sign-off      -41.5     -4.2      -2.0  0         0    25,228    86,202
+p13  3078829  sign-off      -1.1      -0.001    2.4   0         0    25,306    85,880
+p14  3078829  sign-off      see the record (p13's layout, repair stage of b70f45f)
 ===  =======  ============  ========  ========  ====  ========  ===  ========  =======
 
 From p09 on, slack is with propagated clocks after the tree, at SS and FF together, and area is
@@ -32,8 +34,10 @@ route was stopped in its eleventh iteration at 7 violations, which two faults of
 cause (stacked macros with no gap, and a clock pin off the M5 tracks). p11's and p12's figures are
 those of the whole sign-off run on the routed layout (setup at SS in ``func``; hold at FF in p11
 and at SS in p12, where FF passes); the DRC column is the detailed router's count, and the sign-off
-DRC markers are in the records. p12's RTL column names the commit of its last RTL change; the run
-itself was made from ``a46cb54``.
+DRC markers are in the records. The RTL column of p12 to p14 names the commit of the last RTL
+change; p12 was made from ``a46cb54`` and p13 from ``5bb5792``, each from a clean checkout. p14 took
+p13's build through the repair stage of ``b70f45f`` and a new sign-off run
+(``p13-full-flow.rst``).
 
 Empty cells were not measured at that stage. At global route the worst slack is -1,302.5 ps in p03
 and -231.6 ps in p06. Run p05 redrew only the grid of p03's placement, to measure IR drop.
