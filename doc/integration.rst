@@ -64,13 +64,13 @@ arrival at SS, so the two ports see about the same delay.
 ===========  ==================  ==================
 clock        SS, 0.63 V, 100 C   FF, 0.77 V, 0 C
 ===========  ==================  ==================
-``clk``      327 ps              194 ps
-``cfg_clk``  371 ps              215 ps
+``clk``      317 ps              191 ps
+``cfg_clk``  357 ps              209 ps
 ===========  ==================  ==================
 
-These are the mean register arrivals after the tree of run p12, on placement parasitics, and
-estimates in so far as the SRAM views are typical only. The Liberty views of the hand-off carry
-the routed figures.
+These are the mean register arrivals that sign-off measured on the routed layout of run p13, whose
+clock trees run p14 keeps unchanged. They are estimates in so far as the SRAM views are typical
+only. The Liberty views of the hand-off are written from the same routed layout.
 
 In scan shift both clocks run at 100 MHz, with ``scan_en`` and ``test_mode`` high. The tester
 changes a reset only with the clocks stopped, and samples the outputs no sooner than one period
@@ -130,16 +130,16 @@ Scan
 ----
 
 =====  =======================  ==============  =============  ===========
-chain  ports                    flops (p12)     clock          shift clock
+chain  ports                    flops (p13)     clock          shift clock
 =====  =======================  ==============  =============  ===========
-0-6    ``scan_in[0..6]``,       1,703 or 1,704  ``clk``        100 MHz
+0-6    ``scan_in[0..6]``,       1,702 or 1,703  ``clk``        100 MHz
        ``scan_out[0..6]``
 7      ``scan_in[7]``,          136             ``cfg_clk``    100 MHz
        ``scan_out[7]``
 =====  =======================  ==============  =============  ===========
 
-The flow puts a buffer at both pins of each chain. In the layout of run p12 only the ``scan_out``
-pins have one. The chains link each flop's inverted output (QN) to
+The flow puts a buffer at both pins of each chain, and sign-off's port buffer check passes on
+run p13's layout. The chains link each flop's inverted output (QN) to
 the next scan input, so a bit is inverted once for every flop it passes. The test patterns must
 allow for this.
 
@@ -156,7 +156,7 @@ and columns and every 28 um on the diagonals, each a 16 um pad footprint on the 
 The macro power assumed is 4 mW for each 256x128 macro and 2 mW for every other macro.
 
 The static drop limit is 2% of the supply per rail, from the bumps down to the cell rails. In run
-p12 sign-off measured 1.31% on VDD (9.2 mV) and 1.50% on VSS (10.5 mV) inside the block, with the
+p13 sign-off measured 1.31% on VDD (9.2 mV) and 1.50% on VSS (10.5 mV) inside the block, with the
 testbench's workload activity and the stated macro power, so the parent's own drop to the bumps
 must stay within 0.69% on VDD and 0.50% on VSS. These figures are estimates, because the macros'
 power is only the stated figure.
