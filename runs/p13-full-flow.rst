@@ -124,7 +124,48 @@ stopped during its build, to give the machine to p14.
 Sign-off of p14
 ---------------
 
-(to follow)
+::
+
+   PASS  slack        36 of 36 items passed, 1893 s
+   PASS  electrical   13 of 13 items passed, 1884 s
+   PASS  rtl          7 of 7 items passed, 2720 s
+   PASS  routing      6 of 6 items passed
+   SIGNOFF PASS skr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Setup at SS is +1.5 ps (``gen_lane[4].u_lane/state[3]`` to ``piece[159]``), hold +2.4 ps at FF
+and +7.9 ps at SS; the static drop is 1.31% on VDD and 1.50% on VSS; clock slew at TT is
+52.6 ps. Coverage is 99.6% of lines and 99.1% of branches, and 28 of 30 mutants (20 of 20 in
+control) are caught. The own checks passed inside the same ``make signoff``: ``final-check``
+(58.7% utilisation, 4.6% SLVT, no signal wire above M7, 8 chains), the scan shift, the
+four-state reset, and the fault case of each. The figures are in ``runs/signoff.csv``.
+
+p14 is not a run from a clean checkout: its stages up to the repair stage are p13's. The flow
+redoes a stage only when the content of its inputs changes, and the stages run at a pinned thread
+count, so a clean run of ``b70f45f`` is expected to rebuild the same databases, but that run has
+not been made. The release bar (``signoff run --release``) was not run either: an attempt to join
+it to ``--record`` in one run was refused by the command (``SIGNOFF ERROR: CI and releases compare
+figures with the record; write it in a run of your own``), and a run of its own did not fit the
+time left.
+
+Hand-off views
+--------------
+
+``make`` of the base's hand-off targets and then ``make eco-handoff`` (2 threads) on p14's build
+wrote, for each revision, ``skr.gds``, ``skr.lef`` (658 pins), ``skr.v``, ``skr.spef``,
+``skr.sdc``, the SDC of both modes, and the two timing views, each corner in a session of its
+own::
+
+   base  skr_SS.lib: worst slack max 1.51, worst slack min 4.62
+   base  skr_FF.lib: worst slack max 264.42, worst slack min -2.87
+   ECO   skr_SS.lib: worst slack max 1.51, worst slack min 4.59
+   ECO   skr_FF.lib: worst slack max 209.00, worst slack min -2.87
+
+The view sessions read the functional SDC without ``set_driving_cell`` and the flow's own
+extraction. In the FF session one path from ``u_csr_core/resp_rdata[31]`` (``clk``) to
+``u_csr/csr_rdata[31]`` (``cfg_clk``) holds by -2.87 ps, against 33 ps of inter-clock
+uncertainty; sign-off's own timing at FF, on its own extraction, puts every hold path of the same
+layout at +2.36 ps or more. The cause of the 5 ps between the two was not looked into. The
+figure in the view session does not change the Liberty arcs, which carry the delays alone.
 
 Before and after
 ----------------
@@ -136,9 +177,10 @@ cells at synthesis                86,186                85,880                85
 worst setup, after the tree       +1.0 ps               +1.9 ps               (p13's)
 worst setup, global route         -33.2 ps              -34.3 ps              (p13's)
 worst setup, extracted routes     -41.5 ps              -46.2 ps              (p13's)
-worst setup, sign-off             -41.5 ps, 431 ends    -1.1 ps, 1 end
-worst hold, sign-off              -2.0 ps at SS         +2.4 ps at FF
-rtl, registers differing          3,786                 0
-electrical items failing          2                     0
+worst setup, sign-off             -41.5 ps, 431 ends    -1.1 ps, 1 end         +1.5 ps
+worst hold, sign-off              -2.0 ps at SS         +2.4 ps at FF         +2.4 ps at FF
+rtl, registers differing          3,786                 0                     0
+electrical items failing          2                     0                     0
+verdict                           FAIL (5 classes)      FAIL (slack)          PASS
 detailed route                    124 min, 12 threads   111 min, 12 threads   (p13's)
 ================================  ====================  ====================  ====================

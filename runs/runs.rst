@@ -23,7 +23,7 @@ p10  d143c20  detailed      -62.3     -7.6      5.0   0         (2)  25,075    8
 p11  d143c20  sign-off      -61.9     -1.4      -7.4  0         0    25,092    85,616
 p12  3078829  sign-off      -41.5     -4.2      -2.0  0         0    25,228    86,202
 p13  3078829  sign-off      -1.1      -0.001    2.4   0         0    25,306    85,880
-p14  3078829  sign-off      see the record (p13's layout, repair stage of b70f45f)
+p14  3078829  sign-off      +1.5      0         2.4   0         0    25,306    85,880
 ===  =======  ============  ========  ========  ====  ========  ===  ========  =======
 
 From p09 on, slack is with propagated clocks after the tree, at SS and FF together, and area is

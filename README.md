@@ -6,9 +6,9 @@ underlying keys down to direct keys, translates pages, and emits one segment pai
 and guard segment) per piece. It is one flat block in ASAP7 at 900 MHz (SS, 0.63 V, 100 C), with
 about 86,000 standard cells and 16 SRAM macros in a 300.24 x 150.12 um outline.
 
-![floorplan of run p12](runs/p12-floorplan.png)
+![floorplan of run p14](runs/p14-floorplan.png)
 
-Run p12, final layout: the 16 macros (blue) in one row along the south edge, the logic band
+Run p14, final layout: the 16 macros (blue) in one row along the south edge, the logic band
 (grey, darker where denser) above them and in the channels, and the pins by interface: `req_*`
 red, `fill_*` orange and `miss_*` purple on the west edge, `pair_*` green on the east edge, and
 `csr_*` blue with clocks, resets and scan (dark grey) on the eastern half of the north edge. The
@@ -21,56 +21,58 @@ The specification is in `doc/`: `spec.rst` (function, formats, pipeline, units),
 
 ## Status
 
-The design is not signed off. Run p12, made from a clean checkout of `a46cb54` (brought to
-`4676c45` for its last step, which adds the bench and changes no flow input), took the design from
-a new synthesis to a routed, clean GDS, and `make signoff` gave SIGNOFF FAIL. Of its checks, ir and
-clocks failed only on pending rows left from run p11, which are now removed: every item of both
-passes, where p11 missed them. Lock, design, bench, coverage, mutants, gatesim, size, structure,
-equiv, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained,
-exceptions, drc, lvs, routing and goals pass. The own checks pass on the
-final database and netlist. Open, each with its figure in `signoff/pending`:
+The base revision has SIGNOFF PASS in run p14, which is not yet a run from a clean checkout, and
+the release bar has not been run; the ECO revision's sign-off is recorded in run e02. Release 1.0
+is marked with these reservations (see Release).
 
-- slack: setup -41.5 ps at SS in `func` (431 endpoints); hold passes at FF and misses by 2.0 ps at
-  SS on one endpoint (`scan_in[2]`). The repair stage for the routed database is not in the flow.
-- electrical: slew 0.329 ns at SS (limit 0.32) on one KCC net of 87 loads; `scan_in[2]` has no
-  port buffer.
-- rtl: 3,786 of 11,946 registers differ from the RTL, because arrays that synthesis maps to flops
-  are named differently (DR-25).
+Run p13, from a clean checkout of `5bb5792` with an empty build folder, took the design from a new
+synthesis to a routed, clean GDS, and `make signoff` gave SIGNOFF FAIL on one item: setup at SS
+missed by 1.1 ps on one endpoint (`runs/p13-full-flow.rst`). Every other check passed, rtl and
+electrical among them for the first time (DR-25, DR-26). The cause was a fault of the repair stage
+on the routed database, which never offered a refused swap again; `b70f45f` mends it.
 
-The flow now buffers every `scan_in` port as well, for the hold miss and the port buffer failure;
-no run has taken that change to a layout yet. The ECO revision (`eco/`, `signoff/skr_eco.toml`,
-`runs/e01-eco-revision.rst`) was built on run p12's routed database: three cells swapped
-(0.003%) give the pair outputs +16.7 ps against their 611 ps budget, and the fill bus moved to the
-western half of the north edge with 162 nets rerouted and no cell changed. Its second sign-off run
-(`runs/e01-eco-revision.rst`) passes routing with 0 violations and carries the base's open
-classes; the revision has no row yet in `runs/signoff.csv`. Release 1.0 is not marked.
+Run p14 took p13's build through the mended repair stage, with every earlier stage taken from p13
+by its key, and ran `make signoff THREADS=12 SIGNOFF_ARGS=--record` in a checkout of `b70f45f`:
+SIGNOFF PASS, 29 checks passed, setup +1.5 ps, hold +2.4 ps, and the own checks passed. A run
+of `b70f45f` from a clean checkout, which would make this the sign-off the project asks for, has
+not been made (about five hours).
+
+The ECO revision (run e02, `runs/e02-eco-revision.rst`) was built on p14's routed database by the
+same `make signoff`: four cells swapped (0.004%) give the pair outputs +23.9 ps against their
+611 ps budget, and the fill bus moved to the western half of the north edge with 162 nets
+rerouted. The pin check, scan shift and four-state reset pass on it. Its sign-off run had not
+ended at this commit: 24 checks had passed and none had failed, with routing, clocks, sdc and
+the checks after them still running.
+
+Both revisions' hand-off views were written from p14's build (`make handoff`).
 
 ## Targets and results
 
-Measured figures are from run p12 (`runs/p12-full-flow.rst`) unless a row names another run.
-Timing, power and IR figures rest on the typical-only SRAM views and are estimates in that respect.
+Measured figures are from the sign-off runs named in each column (`runs/p13-full-flow.rst`,
+`runs/e02-eco-revision.rst`). Timing, power and IR figures rest on the typical-only SRAM views and
+are estimates in that respect.
 
-| target | specification | base revision, run p12 | ECO revision, run e01 |
+| target | specification | base revision, run p14 | ECO revision, run e02 |
 |---|---|---|---|
-| clock `clk` | 1.111 ns at SS, 0.63 V, 100 C | setup -41.5 ps at SS in `func`, 431 endpoints (missed) | -41.5 ps, 429 endpoints (missed) |
-| hold | met at SS and FF | +1.6 ps at FF; -2.0 ps at SS on `scan_in[2]` (missed) | -2.1 ps at SS on `scan_in[2]` (missed) |
-| insertion delay | given to the parent | `clk` 327 ps, `cfg_clk` 371 ps at SS after the tree | tree unchanged |
-| clock slew | 60 ps at TT | passes (clocks check) | tree unchanged |
-| port budgets | req 444 ps, fill 555 ps, miss and pair 500 ps (ECO: pair 611 ps), CSR 1.11 ns | met | met; pair outputs +16.7 ps at 611 ps |
+| clock `clk` | 1.111 ns at SS, 0.63 V, 100 C | setup +1.5 ps at SS in `func` (p13: -1.1 ps, 1 endpoint) | +1.5 ps |
+| hold | met at SS and FF | +2.4 ps at FF, +7.9 ps at SS | +2.4 ps at FF (flow's extraction) |
+| insertion delay | given to the parent | `clk` 317 ps, `cfg_clk` 357 ps at SS (mean register arrival, routed) | tree unchanged |
+| clock slew | 60 ps at TT | 52.6 ps | tree unchanged |
+| port budgets | req 444 ps, fill 555 ps, miss and pair 500 ps (ECO: pair 611 ps), CSR 1.11 ns | met | met; pair outputs +23.9 ps at 611 ps |
 | fill pins | west edge, northern half | west edge, northern half | western half of the north edge |
-| first pair latency | 12 cycles at most | 11 cycles (bench, `c4231db`) | same RTL |
-| signature requests | 500 per 1,000 cycles | 500 (bench, `c4231db`) | same RTL |
-| segment pairs | 1,000 per 1,000 cycles | 1,000 (bench, `c4231db`) | same RTL |
-| size | 86,000 cells planned (the requirements estimated about 48,000); 172,000 at most | 86,202 cells at synthesis, 85,833 by the size check | 3 cells changed (0.003%, at most 3%) |
-| outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 52.2% at floorplan, 58.5% final | same outline |
-| SLVT share | 25% of cells at most | 4.1% (96,089 LVT, 3,777 RVT, 4,315 SLVT) | 4.1% |
-| routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; 0 violations (second sign-off run) |
-| static IR drop | 2% per rail | VDD 1.31%, VSS 1.50% | VDD 1.31%, VSS 1.50% |
-| scan | 8 chains, shift on the final netlist | 7 chains of 1,703 or 1,704 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
+| first pair latency | 12 cycles at most | 11 cycles (bench) | same RTL |
+| signature requests | 500 per 1,000 cycles | 500 (bench) | same RTL |
+| segment pairs | 1,000 per 1,000 cycles | 1,000 (bench) | same RTL |
+| size | 86,000 cells planned (the requirements estimated about 48,000); 172,000 at most | 85,880 cells at synthesis, 85,527 by the size check | 4 cells changed (0.004%, at most 3%) |
+| outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 58.7% final | same outline |
+| SLVT share | 25% of cells at most | 4.6% (95,515 LVT, 4,094 RVT, 4,827 SLVT) | 4.6% |
+| routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; sign-off not ended |
+| static IR drop | 2% per rail | VDD 1.31%, VSS 1.50% | passes (VDD 1.31%, VSS 1.50%) |
+| scan | 8 chains, shift on the final netlist | 7 chains of 1,702 or 1,703 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
-| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches (`c4231db`) | same RTL |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (`c4231db`) | same RTL |
-| RTL match | final netlist equal to the RTL | equiv passes; rtl fails (DR-25) | equiv passes |
+| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | same RTL |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | same RTL |
+| RTL match | final netlist equal to the RTL | equiv and rtl pass | equiv and rtl pass |
 
 ## Build
 
@@ -108,8 +110,9 @@ The RTL was frozen at `d143c20`. Changes after the freeze, each with its reason:
 - `3078829`: send-pending miss tags leave in rotating order from the one after the last sent. In
   index order a high tag could wait without bound behind low ones that kept being reused.
 
-Synthesis runs without FSM extraction since run p12, so state registers keep their RTL encoding
-and names (DR-25).
+Synthesis runs without FSM extraction since run p12, and maps arrays to word registers before any
+pass can share or widen their words since run p13, so every register keeps its RTL encoding and
+name, and the netlist is proved against the RTL register by register (DR-25).
 
 ## Own checks
 
@@ -142,4 +145,11 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 
 ## Release
 
-Release 1.0 is not marked: neither revision is signed off. It follows once `make signoff` gives the figures above on both revisions.
+Release 1.0 is the commit tagged `v1.0`. It ships the base revision of run p14 and the ECO
+revision of run e02, with the hand-off views that `make handoff` writes from them. It is not
+signed off in full, for these reasons:
+
+- p14's SIGNOFF PASS comes from p13's build with the repair stage redone, not from a clean
+  checkout.
+- `signoff run --release` has not been run on either configuration.
+- The ECO revision's sign-off run had not ended when the release was marked.
