@@ -56,17 +56,18 @@ Sign-off
 --------
 
 The revision's sign-off (``signoff/skr_eco.toml``, ``-D base=build/flow -D eco=build/eco``,
-``--record``) ran beside the base's. When this record was written it had not ended. By then these
-had passed, none had failed, and routing, clocks, sdc and the checks after them were still
-running::
+``--record``) ran beside the base's::
 
    PASS  frozen       8 of 8 items passed, 794 s
            note: pins: frozen.except allows 162 changes
            note: pin_order: frozen.except allows 163 changes
    PASS  slack        36 of 36 items passed, 1985 s
-   PASS  electrical, ir, rtl, equiv, drc, lvs, gatesim, mutants, coverage, bench and the
-         checks of structure, size, design, crossings, grid, placement, power, macros,
-         parasitics, corners, lock and rebuilt
+   PASS  routing      6 of 6 items passed, 4337 s
+   PASS  goals        8 of 8 items passed, 0 s
+   SIGNOFF PASS skr_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The share of changed cells is 0.0038% (at most 3%). The figures are in ``runs/signoff.csv`` under
+``skr_eco``.
 
 The slack check holds the pair outputs to the revision's 611 ps entry, which binds ahead of the
 locked 500 ps (shown in e01 with ``-v``).

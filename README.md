@@ -21,9 +21,9 @@ The specification is in `doc/`: `spec.rst` (function, formats, pipeline, units),
 
 ## Status
 
-The base revision has SIGNOFF PASS in run p14, which is not yet a run from a clean checkout, and
-the release bar has not been run; the ECO revision's sign-off is recorded in run e02. Release 1.0
-is marked with these reservations (see Release).
+Both revisions have SIGNOFF PASS: the base in run p14 and the ECO revision in run e02, from one
+`make signoff`. That run started from p13's build, not from a clean checkout, and the release bar
+has not been run. Release 1.0 is marked with these reservations (see Release).
 
 Run p13, from a clean checkout of `5bb5792` with an empty build folder, took the design from a new
 synthesis to a routed, clean GDS, and `make signoff` gave SIGNOFF FAIL on one item: setup at SS
@@ -40,9 +40,8 @@ not been made (about five hours).
 The ECO revision (run e02, `runs/e02-eco-revision.rst`) was built on p14's routed database by the
 same `make signoff`: four cells swapped (0.004%) give the pair outputs +23.9 ps against their
 611 ps budget, and the fill bus moved to the western half of the north edge with 162 nets
-rerouted. The pin check, scan shift and four-state reset pass on it. Its sign-off run had not
-ended at this commit: 24 checks had passed and none had failed, with routing, clocks, sdc and
-the checks after them still running.
+rerouted. The pin check, scan shift and four-state reset pass on it, and its sign-off gives
+SIGNOFF PASS with 30 checks passed (frozen, routing and the 3% goal among them).
 
 Both revisions' hand-off views were written from p14's build (`make handoff`).
 
@@ -66,7 +65,7 @@ are estimates in that respect.
 | size | 86,000 cells planned (the requirements estimated about 48,000); 172,000 at most | 85,880 cells at synthesis, 85,527 by the size check | 4 cells changed (0.004%, at most 3%) |
 | outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 58.7% final | same outline |
 | SLVT share | 25% of cells at most | 4.6% (95,515 LVT, 4,094 RVT, 4,827 SLVT) | 4.6% |
-| routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; sign-off not ended |
+| routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; 0 violations |
 | static IR drop | 2% per rail | VDD 1.31%, VSS 1.50% | passes (VDD 1.31%, VSS 1.50%) |
 | scan | 8 chains, shift on the final netlist | 7 chains of 1,702 or 1,703 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
@@ -152,4 +151,3 @@ signed off in full, for these reasons:
 - p14's SIGNOFF PASS comes from p13's build with the repair stage redone, not from a clean
   checkout.
 - `signoff run --release` has not been run on either configuration.
-- The ECO revision's sign-off run had not ended when the release was marked.
