@@ -72,6 +72,12 @@ These are the mean register arrivals that sign-off measured on the routed layout
 clock trees run p14 keeps unchanged. They are estimates in so far as the SRAM views are typical
 only. The Liberty views of the hand-off are written from the same routed layout.
 
+The latencies hold for port edges as sharp as the output of a BUFx4 of the kit, which the
+constraints put on every input. Hold between the two clocks inside the block depends on the edge
+at the ``clk`` port. With an ideal edge at both ports, the FF session of the hand-off reads
+-2.87 ps on one path from ``clk`` to ``cfg_clk``, and +3.16 ps with the BUFx4 edge. The parent's
+edges at both ports must therefore be no sharper than that of the modelled BUFx4.
+
 In scan shift both clocks run at 100 MHz, with ``scan_en`` and ``test_mode`` high. The tester
 changes a reset only with the clocks stopped, and samples the outputs no sooner than one period
 after it changes a reset.

@@ -163,9 +163,21 @@ own::
 The view sessions read the functional SDC without ``set_driving_cell`` and the flow's own
 extraction. In the FF session one path from ``u_csr_core/resp_rdata[31]`` (``clk``) to
 ``u_csr/csr_rdata[31]`` (``cfg_clk``) holds by -2.87 ps, against 33 ps of inter-clock
-uncertainty; sign-off's own timing at FF, on its own extraction, puts every hold path of the same
-layout at +2.36 ps or more. The cause of the 5 ps between the two was not looked into. The
-figure in the view session does not change the Liberty arcs, which carry the delays alone.
+uncertainty. Sign-off's own timing at FF, on its own extraction, puts every hold path of the same
+layout at +2.36 ps or more.
+
+The cause is the ideal edge at the clock ports. We repeated the FF session on p14's build with the
+unchanged functional SDC, so the ports keep the ``BUFx4_ASAP7_75t_R`` driver, and the same path
+then holds by +3.16 ps. The driver adds 8.6 ps to the ``clk`` latency and 2.5 ps to the ``cfg_clk``
+latency, so an ideal edge brings the launch 6.1 ps closer to the capture::
+
+                                   clk latency   cfg_clk latency   slack
+   view session, ideal ports         176.02 ps        220.25 ps   -2.87 ps
+   same session, BUFx4 on ports      184.59 ps        222.80 ps   +3.16 ps
+
+The Liberty arcs carry the block's delays alone, as intended. The internal hold between the two
+clocks holds only with port edges no sharper than the modelled driver, which the integration notes
+state.
 
 Before and after
 ----------------
