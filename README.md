@@ -127,18 +127,17 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 
 ## Known weaknesses
 
-- Two mutants survive, and no test derived from the specification can catch them. We traced
-  every port transfer of both on the mutated netlists of run p14's sign-off, in the misses case
-  and in a translation miss that meets a layout miss. With `layout_missed` stuck at 0 in the
-  translation-miss grant (`rtl/skr_seq.sv`), a translation miss leaves in the same cycle as a
-  layout miss instead of the next, so it is sent earlier, in another order that the drain rule
-  allows, and the request's pairs come 2 to 4 cycles sooner. Under cache contention the changed
-  timing changes a few evictions (6,595 misses against 6,592 in the misses case). With the `WAIT` match stuck at 0 in
-  lane 1's held offer (`rtl/skr_lane.sv`), lane 1 takes a translation fill in the same cycle but
-  offers its next piece one cycle later. In both, the pairs and their order are unchanged, and no
-  miss is repeated while outstanding. The specification bounds latency and throughput for
-  traffic that hits, and gives no bound from a fill to the resumed pair, so neither difference
-  breaks a rule.
+- Two mutants survive, and no test derived from the specification can catch them. We traced every
+  port transfer of both on the mutated netlists of run p14's sign-off, in the misses case and in a
+  translation miss that meets a layout miss. With `layout_missed` stuck at 0 in the translation-miss
+  grant (`rtl/skr_seq.sv`), a translation miss leaves in the same cycle as a layout miss instead of
+  the next, so it is sent earlier, in another order that the drain rule allows, and the request's
+  pairs come 2 to 4 cycles sooner. Under cache contention the changed timing changes a few evictions
+  (6,595 misses against 6,592 in the misses case). With the `WAIT` match stuck at 0 in lane 1's held
+  offer (`rtl/skr_lane.sv`), lane 1 takes a translation fill in the same cycle but offers its next
+  piece one cycle later. In both, the pairs and their order are unchanged, and no miss is repeated
+  while outstanding. The specification bounds latency and throughput for traffic that hits, and
+  gives no bound from a fill to the resumed pair, so neither difference breaks a rule.
 - A write response given after an invalidation is queued but before it reaches the cache port
   cannot be seen at the ports, because the queued invalidation goes ahead of every later lookup.
   The bench's invalidation cases would not catch such a fault.
