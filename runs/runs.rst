@@ -24,6 +24,7 @@ p11  d143c20  sign-off      -61.9     -1.4      -7.4  0         0    25,092    8
 p12  3078829  sign-off      -41.5     -4.2      -2.0  0         0    25,228    86,202
 p13  3078829  sign-off      -1.1      -0.001    2.4   0         0    25,306    85,880
 p14  3078829  sign-off      +1.5      0         2.4   0         0    25,306    85,880
+p15  3078829  sign-off      +1.5      0         2.4   0         0    25,306    85,880
 ===  =======  ============  ========  ========  ====  ========  ===  ========  =======
 
 From p09 on, slack is with propagated clocks after the tree, at SS and FF together, and area is
@@ -34,10 +35,11 @@ route was stopped in its eleventh iteration at 7 violations, which two faults of
 cause (stacked macros with no gap, and a clock pin off the M5 tracks). p11's and p12's figures are
 those of the whole sign-off run on the routed layout (setup at SS in ``func``; hold at FF in p11
 and at SS in p12, where FF passes); the DRC column is the detailed router's count, and the sign-off
-DRC markers are in the records. The RTL column of p12 to p14 names the commit of the last RTL
+DRC markers are in the records. The RTL column of p12 to p15 names the commit of the last RTL
 change; p12 was made from ``a46cb54`` and p13 from ``5bb5792``, each from a clean checkout. p14 took
 p13's build through the repair stage of ``b70f45f`` and a new sign-off run
-(``p13-full-flow.rst``).
+(``p13-full-flow.rst``). p15 was made from a clean checkout of ``2664253``, whose flow
+is that of ``b70f45f``, and gave databases equal to p14's (``p15-clean-checkout.rst``).
 
 Empty cells were not measured at that stage. At global route the worst slack is -1,302.5 ps in p03
 and -231.6 ps in p06. Run p05 redrew only the grid of p03's placement, to measure IR drop.

@@ -21,40 +21,32 @@ The specification is in `doc/`: `spec.rst` (function, formats, pipeline, units),
 
 ## Status
 
-Both revisions have SIGNOFF PASS: the base in run p14 and the ECO revision in run e02, from one
-`make signoff`. That run started from p13's build, not from a clean checkout, and the release bar
-has not been run. Release 1.0 is marked with these reservations (see Release).
+Both revisions are signed off. Run p15 made them from a clean checkout of `2664253` with an empty
+build folder, by one `make signoff THREADS=12 SIGNOFF_ARGS=--record`
+(`runs/p15-clean-checkout.rst`):
 
-Run p13, from a clean checkout of `5bb5792` with an empty build folder, took the design from a new
-synthesis to a routed, clean GDS, and `make signoff` gave SIGNOFF FAIL on one item: setup at SS
-missed by 1.1 ps on one endpoint (`runs/p13-full-flow.rst`). Every other check passed, rtl and
-electrical among them for the first time (DR-25, DR-26). The cause was a fault of the repair stage
-on the routed database, which never offered a refused swap again; `b70f45f` mends it.
+- The base gives SIGNOFF PASS with 29 checks passed: setup +1.5 ps at SS, hold +2.4 ps at FF.
+- The ECO revision (run e03), built on p15's routed database, gives SIGNOFF PASS with 30 checks
+  passed, frozen, routing and the 3% goal among them. Four cells swapped (0.004%) give the pair
+  outputs +23.9 ps against their 611 ps budget, and the fill bus is on the western half of the
+  north edge with 162 nets rerouted.
+- The own checks pass on both: floorplan and Vt mix, pin sides, scan shift and four-state reset.
+  Each fault case fails as it must.
 
-Run p14 took p13's build through the mended repair stage, with every earlier stage taken from p13
-by its key, and ran `make signoff THREADS=12 SIGNOFF_ARGS=--record` in a checkout of `b70f45f`:
-SIGNOFF PASS, 29 checks passed, setup +1.5 ps, hold +2.4 ps, and the own checks passed. A run
-of `b70f45f` from a clean checkout, which would make this the sign-off the project asks for, has
-not been made (about five hours).
-
-The ECO revision (run e02, `runs/e02-eco-revision.rst`) was built on p14's routed database by the
-same `make signoff`: four cells swapped (0.004%) give the pair outputs +23.9 ps against their
-611 ps budget, and the fill bus moved to the western half of the north edge with 162 nets
-rerouted. The pin check, scan shift and four-state reset pass on it, and its sign-off gives
-SIGNOFF PASS with 30 checks passed (frozen, routing and the 3% goal among them).
-
-Both revisions' hand-off views were written from p14's build (`make handoff`).
+The databases of p15 and e03 equal, byte for byte, those of p14 and e02, which were made from
+p13's build with the repair stage redone (`runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`).
+The hand-off views were written from p14's and e02's databases (`make handoff`).
 
 ## Targets and results
 
-Measured figures are from the sign-off runs named in each column (`runs/p13-full-flow.rst`,
-`runs/e02-eco-revision.rst`). Timing, power and IR figures rest on the typical-only SRAM views and
-are estimates in that respect.
+Measured figures are from the sign-off runs named in each column (`runs/p15-clean-checkout.rst`,
+`runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`). Timing, power and IR figures rest on the
+typical-only SRAM views and are estimates in that respect.
 
-| target | specification | base revision, run p14 | ECO revision, run e02 |
+| target | specification | base revision, run p15 | ECO revision, run e03 |
 |---|---|---|---|
 | clock `clk` | 1.111 ns at SS, 0.63 V, 100 C | setup +1.5 ps at SS in `func` (p13: -1.1 ps, 1 endpoint) | +1.5 ps |
-| hold | met at SS and FF | +2.4 ps at FF, +7.9 ps at SS | +2.4 ps at FF (flow's extraction) |
+| hold | met at SS and FF | +2.4 ps at FF, +7.9 ps at SS | +2.4 ps at FF |
 | insertion delay | given to the parent | `clk` 317 ps, `cfg_clk` 357 ps at SS (mean register arrival, routed) | tree unchanged |
 | clock slew | 60 ps at TT | 52.6 ps | tree unchanged |
 | port budgets | req 444 ps, fill 555 ps, miss and pair 500 ps (ECO: pair 611 ps), CSR 1.11 ns | met | met; pair outputs +23.9 ps at 611 ps |
