@@ -97,3 +97,18 @@ Hand-off views
 
 ``make handoff`` was not run again, since the final databases of both revisions equal those from
 which the views of p14 and e02 were written.
+
+Release runs
+------------
+
+After p15 and e03, ``signoff run --release`` ran on each configuration, on p15's build, in a
+checkout of ``2f18a12``, whose files differ from ``2664253`` only in the README and the records::
+
+   signoff run signoff/skr.toml -j 7 --release
+   SIGNOFF PASS skr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/skr_eco.toml -D base=build/flow -D eco=build/eco -j 7 --release
+   SIGNOFF PASS skr_eco: 31 passed; not applicable: antenna, levels, faults
+
+The record check compared each run's figures with ``runs/signoff.csv`` and passed (20 and 21
+items). The two mutants that survive in every run are listed in the README.

@@ -143,10 +143,8 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. It ships the base revision of run p14 and the ECO
-revision of run e02, with the hand-off views that `make handoff` writes from them. It is not
-signed off in full, for these reasons:
-
-- p14's SIGNOFF PASS comes from p13's build with the repair stage redone, not from a clean
-  checkout.
-- `signoff run --release` has not been run on either configuration.
+Release 1.0 is the commit tagged `v1.0`. It ships the base revision of run p15 and the ECO
+revision of run e03, made by `make signoff` from a clean checkout of `2664253`, and signed off
+with `signoff run --release` on each configuration (SIGNOFF PASS, 30 and 31 checks passed,
+`runs/p15-clean-checkout.rst`). The hand-off views are those that `make handoff` writes from the
+same databases. Nothing is pending. The two surviving mutants stay listed under Known weaknesses.
