@@ -381,6 +381,13 @@ The sequencer grants a lane's translation miss only when a new tag could be take
 cycle. A lane whose identifier is already outstanding may therefore stay ungranted for some cycles.
 It keeps asking, and it takes the forwarded fill by identifier either way, so no second miss is sent.
 
+A lane resumes at a fixed edge after its fill. Take a lane whose translation miss was accepted at
+``miss_*`` and which waits for the fill, and a successful translation fill for that miss accepted
+at edge f (``fill_valid && fill_ready``). The repeated step's pair is then accepted at edge f + 8,
+provided that no other lane offers a step from f to f + 8 and ``pair_ready`` stays high. This holds
+for every lane. Unlike the other figures here, this one was taken from the RTL after freeze, with
+level-0 requests, and not from the plan.
+
 Misses and fills
 ----------------
 

@@ -320,6 +320,7 @@ task automatic test_misses();
   translation_meets_layout_miss();
   shared_identifier();
   miss_drain_order();
+  lane_resume();
 endtask
 
 // SHARED IDENTIFIER
@@ -618,6 +619,246 @@ task automatic translation_meets_layout_miss();
   end
   if (met == 0)
     bench_error("translation_meets_layout_miss: no layout miss left next to a translation miss");
+  check_counters();
+endtask
+
+// LANE RESUME
+// Five level-0 requests on pages of their own are taken back to back while every fill is held, so
+// all five hold a lane at once and each walks into translation misses. The held fills then return
+// oldest first, one every RESUME_SPACING cycles, so no other lane steps while one resumes. The
+// pair of each repeated step must be accepted exactly RESUME_EDGES edges after its translation
+// fill, with no pair in between.
+localparam int LANES          = 5;
+localparam int RESUME_EDGES   = 8;
+localparam int RESUME_SPACING = 25;
+localparam int RESUME_PAIRS   = 32;   // most pairs of a chosen request
+
+// Translation identifier of one pair of a level-0 request. Every pair after the first starts at a
+// page edge.
+function automatic logic [31:0] pair_translation(input int request, input int pair);
+  logic [127:0] direct;
+  logic [63:0]  address;
+  direct  = u_fetch.payload(KIND_KEY, requests[request][111:80]);
+  address = {43'h0, direct[48:32], 4'h0} + requests[request][79:16];
+  for (int line = 0; line < pair; line++)
+    address += 64'(u_pairs.expected[u_pairs.first_line[request] + line][31:16]);
+  return direct[120:89] + 32'(address >> direct[125:121]);
+endfunction
+
+task automatic lane_resume();
+  int           chosen [LANES];
+  logic [15:0]  tags [LANES];
+  int           pair_counts [LANES];
+  logic [31:0]  pages [LANES][RESUME_PAIRS];
+  int           edge_counts [LANES];
+  int           pair_edges [LANES][RESUME_PAIRS];
+  int           first_miss [LANES];
+  int           last_fill [LANES];
+  int           found;
+  bit           clash;
+  logic [191:0] last;
+  logic [31:0]  key;
+  logic [31:0]  fresh;
+  logic [175:0] word;
+  logic [31:0]  id;
+  bit           id_found;
+  int           pair_mark;
+  int           since_release;
+  int           waited;
+  int           expected;
+  int           checked;
+  int           on_time;
+  int           fill_edge;
+  int           pair_edge;
+  int           owner;
+  int           pair;
+  int           between;
+  int           latest_miss;
+  int           earliest_fill;
+
+  set_latency(0, 0, 1'b0);
+  core_reset();
+  load_case("random");
+
+  // requests on pages of their own
+  // Pages and pair edges are kept in fixed arrays, because Verilator 5.046 gives a queue in an
+  // array of queues, pushed at a variable index, the elements of the queues before it as well.
+  found = 0;
+  for (int request = 0; request < request_count && found < LANES; request++) begin
+    last = u_pairs.expected[u_pairs.first_line[request] + u_pairs.line_count[request] - 1];
+    if (u_pairs.line_count[request] < 3 || u_pairs.line_count[request] > RESUME_PAIRS ||
+        last[167:164] != 0 || last[163:162] != 0)
+      continue;
+    clash = 1'b0;
+    for (int line = 0; line < u_pairs.line_count[request]; line++)
+      for (int other = 0; other < found; other++)
+        for (int position = 0; position < pair_counts[other]; position++)
+          if (pages[other][position] == pair_translation(request, line)) clash = 1'b1;
+    if (clash) continue;
+    chosen[found]      = request;
+    pair_counts[found] = u_pairs.line_count[request];
+    edge_counts[found] = 0;
+    for (int line = 0; line < pair_counts[found]; line++)
+      pages[found][line] = pair_translation(request, line);
+    found++;
+  end
+  if (found < LANES) begin
+    bench_error($sformatf("lane_resume: case random has %0d clean level-0 requests of three or more pairs on pages of their own, %0d needed",
+                          found, LANES));
+    return;
+  end
+
+  // A request whose key an earlier one uses gets a copy of the key under a new identifier, so
+  // that each request misses on its own key.
+  for (int index = 1; index < LANES; index++) begin
+    key   = requests[chosen[index]][111:80];
+    clash = 1'b0;
+    for (int other = 0; other < index; other++)
+      if (requests[chosen[other]][111:80] == key) clash = 1'b1;
+    if (!clash) continue;
+    fresh = key;
+    do fresh = fresh + 32'h0100_0001; while (u_fetch.has_item(KIND_KEY, fresh));
+    word = u_fetch.item_word(KIND_KEY, key);
+    u_fetch.put_item(KIND_KEY, fresh, word[167:160], word[127:0]);
+    requests[chosen[index]][111:80] = fresh;
+  end
+
+  // The fill and pair logs must count the same edges.
+  if (u_fetch.cycle != cycle || u_pairs.cycle != cycle)
+    bench_error($sformatf("lane_resume: edge counts differ: bench %0d, fetch %0d, pairs %0d",
+                          cycle, u_fetch.cycle, u_pairs.cycle));
+
+  // all five taken with fills held
+  u_fetch.ready_gen.mode = READY_HIGH;
+  u_pairs.ready_gen.mode = READY_HIGH;
+  u_fetch.fill_cycles.delete();
+  u_fetch.fill_words.delete();
+  u_fetch.miss_cycles.delete();
+  u_fetch.miss_words.delete();
+  pair_mark        = u_pairs.pair_cycles.size();
+  u_fetch.hold_new = 1'b1;
+  ignore_gaps      = 1'b1;
+  foreach (chosen[index]) offer(chosen[index], 1);
+  wait_offered(400);
+  foreach (chosen[index]) tags[index] = request_tag[chosen[index]];
+
+  // held fills released one at a time
+  since_release = 0;
+  waited        = 0;
+  while (u_pairs.active_count > 0) begin
+    if (since_release >= RESUME_SPACING && u_fetch.pending.size() > 0) begin
+      u_fetch.release_item(u_fetch.pending[0].item[33:32], u_fetch.pending[0].item[31:0]);
+      since_release = 0;
+    end
+    step(1);
+    since_release++;
+    waited++;
+    foreach (tags[index])
+      while (edge_counts[index] < u_pairs.tag_line[tags[index]] - u_pairs.first_line[chosen[index]]) begin
+        pair_edges[index][edge_counts[index]] = u_pairs.cycle;
+        edge_counts[index]++;
+      end
+    if (waited > 4000) begin
+      bench_error($sformatf("lane_resume: %0d requests unfinished after %0d cycles:%s; fetch %s",
+                            u_pairs.active_count, waited, u_pairs.active_summary(),
+                            u_fetch.record_summary()));
+      break;
+    end
+  end
+  u_fetch.hold_new = 1'b0;
+  ignore_gaps      = 1'b0;
+
+  // first translation miss of each request
+  foreach (chosen[index]) begin
+    first_miss[index] = -1;
+    last_fill[index]  = -1;
+  end
+  foreach (u_fetch.miss_words[position]) begin
+    if (u_fetch.miss_words[position][39:38] != KIND_TRANSLATION) continue;
+    foreach (chosen[index])
+      for (int line = 0; line < pair_counts[index]; line++)
+        if (pages[index][line] == u_fetch.miss_words[position][31:0] && first_miss[index] < 0)
+          first_miss[index] = u_fetch.miss_cycles[position];
+  end
+
+  // resume edge after every translation fill
+  expected = 0;
+  foreach (chosen[index]) expected += u_pairs.line_count[chosen[index]];
+  checked = 0;
+  on_time = 0;
+  foreach (u_fetch.fill_words[position]) begin
+    if (u_fetch.fill_words[position][159:158] != KIND_TRANSLATION) continue;
+    fill_edge = u_fetch.fill_cycles[position];
+
+    // The fill names its tag index only, so the identifier comes from the last miss on it.
+    id_found = 1'b0;
+    foreach (u_fetch.miss_words[miss])
+      if (u_fetch.miss_cycles[miss] < fill_edge &&
+          u_fetch.miss_words[miss][39:38] == KIND_TRANSLATION &&
+          u_fetch.miss_words[miss][35:32] == u_fetch.fill_words[position][155:152]) begin
+        id       = u_fetch.miss_words[miss][31:0];
+        id_found = 1'b1;
+      end
+    if (!id_found) begin
+      bench_error($sformatf("lane_resume: translation fill at edge %0d answers no translation miss",
+                            fill_edge));
+      continue;
+    end
+    owner = -1;
+    foreach (chosen[index])
+      for (int line = 0; line < pair_counts[index]; line++)
+        if (pages[index][line] == id) begin
+          owner = index;
+          pair  = line;
+        end
+    if (owner < 0) begin
+      bench_error($sformatf("lane_resume: translation %h filled at edge %0d is no page of the five requests",
+                            id, fill_edge));
+      continue;
+    end
+    if (fill_edge > last_fill[owner]) last_fill[owner] = fill_edge;
+
+    // A lane waits on the page while the pair that needs it is still to come.
+    if (pair >= edge_counts[owner] || pair_edges[owner][pair] <= fill_edge) continue;
+    checked++;
+    pair_edge = pair_edges[owner][pair];
+    between   = 0;
+    for (int index = pair_mark; index < u_pairs.pair_cycles.size(); index++)
+      if (u_pairs.pair_cycles[index] > fill_edge &&
+          u_pairs.pair_cycles[index] < fill_edge + RESUME_EDGES)
+        between++;
+    if (pair_edge == fill_edge + RESUME_EDGES && between == 0)
+      on_time++;
+    else
+      bench_error($sformatf("lane_resume: translation %h filled at edge %0d, pair %0d of %0d of request %0d (tag %h) accepted at edge %0d, expected %0d, %0d other pairs in between",
+                            id, fill_edge, pair + 1, u_pairs.line_count[chosen[owner]],
+                            chosen[owner], tags[owner], pair_edge, fill_edge + RESUME_EDGES,
+                            between));
+  end
+
+  // A lane is held from before its first translation miss until after its last translation
+  // fill, so the five requests held five lanes together if every such span overlaps.
+  latest_miss   = first_miss[0];
+  earliest_fill = last_fill[0];
+  foreach (chosen[index]) begin
+    if (first_miss[index] > latest_miss) latest_miss = first_miss[index];
+    if (last_fill[index] < earliest_fill) earliest_fill = last_fill[index];
+  end
+  $display("lane_resume: %0d resumes checked of %0d translation fills expected, %0d pairs accepted %0d edges after their fill; requests %0d %0d %0d %0d %0d held %0d lanes together from edge %0d to %0d",
+           checked, expected, on_time, RESUME_EDGES, chosen[0], chosen[1], chosen[2], chosen[3],
+           chosen[4], LANES, latest_miss, earliest_fill);
+  foreach (chosen[index])
+    if (first_miss[index] < 0 || last_fill[index] < 0)
+      bench_error($sformatf("lane_resume: request %0d sent no translation miss or got no fill",
+                            chosen[index]));
+  if (latest_miss >= earliest_fill)
+    bench_error($sformatf("lane_resume: the five requests never held lanes together (last first miss at edge %0d, first last fill at %0d)",
+                          latest_miss, earliest_fill));
+  if (checked != expected)
+    bench_error($sformatf("lane_resume: %0d resumes checked, expected %0d, one for each pair of the five requests",
+                          checked, expected));
+
+  wait_quiet(4000);
   check_counters();
 endtask
 
