@@ -62,7 +62,7 @@ typical-only SRAM views and are estimates in that respect.
 | scan | 8 chains, shift on the final netlist | 7 chains of 1,702 or 1,703 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | same RTL |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | same RTL |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 with the bench of `1645a37` (p15: 28 of 30) | same RTL |
 | RTL match | final netlist equal to the RTL | equiv and rtl pass | equiv and rtl pass |
 
 ## Build
@@ -119,17 +119,16 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 
 ## Known weaknesses
 
-- Two mutants survive, and no test derived from the specification can catch them. We traced every
-  port transfer of both on the mutated netlists of run p14's sign-off, in the misses case and in a
-  translation miss that meets a layout miss. With `layout_missed` stuck at 0 in the translation-miss
-  grant (`rtl/skr_seq.sv`), a translation miss leaves in the same cycle as a layout miss instead of
-  the next, so it is sent earlier, in another order that the drain rule allows, and the request's
-  pairs come 2 to 4 cycles sooner. Under cache contention the changed timing changes a few evictions
-  (6,595 misses against 6,592 in the misses case). With the `WAIT` match stuck at 0 in lane 1's held
-  offer (`rtl/skr_lane.sv`), lane 1 takes a translation fill in the same cycle but offers its next
-  piece one cycle later. In both, the pairs and their order are unchanged, and no miss is repeated
-  while outstanding. The specification bounds latency and throughput for traffic that hits, and
-  gives no bound from a fill to the resumed pair, so neither difference breaks a rule.
+- One mutant survives: `layout_missed` stuck at 0 in the translation-miss grant
+  (`rtl/skr_seq.sv`). A translation miss is then granted in the cycle in which a layout lookup
+  misses instead of the next, so it can leave ahead of the key and layout misses of that cycle.
+  We ran an RTL copy with this change beside the RTL through the 40 offsets of the
+  translation-meets-layout-miss case. Four offsets differ at the ports, only in the order and
+  edges of the misses, and there the walk's last pair comes 2 cycles sooner. The pairs and the set
+  of misses are unchanged. Which order is right depends on the tag indices and on the cycle in
+  which each miss is raised, and neither shows at the ports, so a test would need a cycle-level
+  model of the lookup pipeline and the miss tags. The bench has none, and the specification
+  gives no lower bound on miss or pair timing.
 - A write response given after an invalidation is queued but before it reaches the cache port
   cannot be seen at the ports, because the queued invalidation goes ahead of every later lookup.
   The bench's invalidation cases would not catch such a fault.
