@@ -37,10 +37,16 @@ The databases of p15 and e03 equal, byte for byte, those of p14 and e02, which w
 p13's build with the repair stage redone (`runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`).
 The hand-off views were written from p14's and e02's databases (`make handoff`).
 
+Run p17 repeated the flow from an empty build folder on a replaced build machine and signed off
+`0e8fc2b`, which adds the lane resume rule to the specification and its test to the bench
+(`runs/p17-lane-resume.rst`). Both revisions give SIGNOFF PASS again (29 and 30 checks passed),
+with the same final figures and the same recorded figures as p15, and mutants 29 of 30.
+
 ## Targets and results
 
 Measured figures are from the sign-off runs named in each column (`runs/p15-clean-checkout.rst`,
-`runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`). Timing, power and IR figures rest on the
+`runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`, and `runs/p17-lane-resume.rst` for the
+mutants). Timing, power and IR figures rest on the
 typical-only SRAM views and are estimates in that respect.
 
 | target | specification | base revision, run p15 | ECO revision, run e03 |
@@ -62,7 +68,7 @@ typical-only SRAM views and are estimates in that respect.
 | scan | 8 chains, shift on the final netlist | 7 chains of 1,702 or 1,703 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | same RTL |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 with the bench of `1645a37` (p15: 28 of 30) | same RTL |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in p17 (p15: 28 of 30) | 29 of 30, 20 of 20 in p17 |
 | RTL match | final netlist equal to the RTL | equiv and rtl pass | equiv and rtl pass |
 
 ## Build
@@ -129,6 +135,9 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
   which each miss is raised, and neither shows at the ports, so a test would need a cycle-level
   model of the lookup pipeline and the miss tags. The bench has none, and the specification
   gives no lower bound on miss or pair timing.
+- The lane resume test covers level-0 requests, successful translation fills and a `pair_ready`
+  held high. Which lane a request holds does not show at the ports, so the test takes all five
+  lanes as used because its five requests hold lanes at the same time.
 - A write response given after an invalidation is queued but before it reaches the cache port
   cannot be seen at the ports, because the queued invalidation goes ahead of every later lookup.
   The bench's invalidation cases would not catch such a fault.
@@ -146,4 +155,7 @@ Release 1.0 is the commit tagged `v1.0`. It ships the base revision of run p15 a
 revision of run e03, made by `make signoff` from a clean checkout of `2664253`, and signed off
 with `signoff run --release` on each configuration (SIGNOFF PASS, 30 and 31 checks passed,
 `runs/p15-clean-checkout.rst`). The hand-off views are those that `make handoff` writes from the
-same databases. Nothing is pending. The two surviving mutants stay listed under Known weaknesses.
+same databases. Nothing is pending. At the release two mutants survived. Run p17 signs off the
+later commit `0e8fc2b`, whose RTL, constraints and flow are those of the release and whose bench
+catches one of the two (SIGNOFF PASS on both configurations). `signoff run --release` was not
+repeated at that commit. The remaining survivor is listed under Known weaknesses.
