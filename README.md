@@ -46,8 +46,8 @@ with the same final figures and the same recorded figures as p15, and mutants 29
 
 Measured figures are from the sign-off runs named in each column (`runs/p15-clean-checkout.rst`,
 `runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`, and `runs/p17-lane-resume.rst` for the
-mutants). Timing, power and IR figures rest on the
-typical-only SRAM views and are estimates in that respect.
+mutants). Timing, power and IR figures rest on the typical-only SRAM views and are estimates in
+that respect.
 
 | target | specification | base revision, run p15 | ECO revision, run e03 |
 |---|---|---|---|
