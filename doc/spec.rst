@@ -380,13 +380,16 @@ other lanes go on.
 The sequencer grants a lane's translation miss only when a new tag could be taken for it in that
 cycle. A lane whose identifier is already outstanding may therefore stay ungranted for some cycles.
 It keeps asking, and it takes the forwarded fill by identifier either way, so no second miss is sent.
+No translation miss is granted in a cycle in which a layout lookup misses, so a translation miss
+raised in that cycle takes its tag in a later cycle than the layout miss.
 
 A lane resumes at a fixed edge after its fill. Take a lane whose translation miss was accepted at
 ``miss_*`` and which waits for the fill, and a successful translation fill for that miss accepted
 at edge f (``fill_valid && fill_ready``). The repeated step's pair is then accepted at edge f + 8,
 provided that no other lane offers a step from f to f + 8 and ``pair_ready`` stays high. This holds
 for every lane. Unlike the other figures here, this one was taken from the RTL after freeze, with
-level-0 requests, and not from the plan.
+level-0 requests, and not from the plan. So were the rule above on layout misses and the order in
+which tags are taken and drained (Misses and fills).
 
 Misses and fills
 ----------------
@@ -396,10 +399,13 @@ allocated. A tag is free, send-pending, outstanding or orphaned.
 
 * A lookup that misses looks for an outstanding or send-pending tag of the same kind and
   identifier. If one exists it waits on that tag, so one miss is sent for each missing item however
-  many requests wait on it. Otherwise it allocates a free tag, which becomes send-pending.
+  many requests wait on it. Otherwise it allocates the free tag of lowest index, which becomes
+  send-pending. Misses raised in one cycle take free tags in the order key, layout, translation.
 * The miss port drains send-pending tags in rotating order: the next miss sent is that of the
   first send-pending tag above the index sent last, wrapping round to index 0, so no tag waits
-  behind others that are freed and allocated again. Each send-pending tag becomes
+  behind others that are freed and allocated again. One tag is drained in every cycle in which
+  the miss output register and its skid buffer have room, which they always have while each miss
+  is accepted as soon as it is offered. Each send-pending tag becomes
   outstanding once its miss is accepted at the port (``miss_valid && miss_ready``). A low ``miss_ready`` delays misses but never stalls a fill.
 * A fill whose tag index is outstanding, with the current epoch and the tag's kind, is taken. With
   success status its payload is written into the cache (or, for a translation, the PTC), forwarded

@@ -321,6 +321,7 @@ task automatic test_misses();
   shared_identifier();
   miss_drain_order();
   lane_resume();
+  layout_miss_before_translation();
 endtask
 
 // SHARED IDENTIFIER
@@ -859,6 +860,143 @@ task automatic lane_resume();
                           checked, expected));
 
   wait_quiet(4000);
+  check_counters();
+endtask
+
+// LAYOUT MISS BEFORE TRANSLATION
+// A level-1 request whose layout misses meets a level-0 walk that steps onto a page missing from
+// the PTC. Every other item is cached, every miss tag is free and tag 0 was the last one sent. No
+// translation miss is granted in a cycle in which a layout lookup misses, so the two misses take
+// tags 0 and 1 in different cycles, and the miss on tag 0 must leave first. Had both taken their
+// tags in one cycle, tag 1 would leave first, since it lies above the tag sent last. The level-1
+// request is moved over a sweep of edges after the walk, so that its layout miss falls before, on
+// and after the cycle of the walk's translation miss. The layout miss reaches the port 7 edges
+// after its request and the translation miss 15 edges after the walk, so the two meet near an
+// offset of 8. The test fails if the sweep no longer puts the layout miss on both sides.
+localparam int LAYOUT_OFFSET_FIRST = 1;   // level-1 handshake edge less the walk's
+localparam int LAYOUT_OFFSET_LAST  = 16;
+
+task automatic layout_miss_before_translation();
+  int           walk_request;
+  int           layout_request;
+  logic [127:0] signature;
+  logic [31:0]  layout;
+  logic [31:0]  page;
+  logic [31:0]  miss_status;
+  logic [39:0]  first;
+  logic [39:0]  second;
+  int           first_edge;
+  int           second_edge;
+  int           distance;
+  int           expected;
+  int           checked;
+  int           consecutive;
+  int           layout_first;
+  int           translation_first;
+
+  set_latency(0, 0, 1'b0);
+  u_fetch.ready_gen.mode = READY_HIGH;
+  u_pairs.ready_gen.mode = READY_HIGH;
+  core_reset();
+  load_case("random");
+  walk_request   = first_clean_request(0, 6, 64);
+  layout_request = first_clean_request(1, 1, 1);
+  if (walk_request < 0 || layout_request < 0) begin
+    bench_error("layout_miss_before_translation: case random lacks a long level-0 request or a one-pair level-1 request");
+    return;
+  end
+  signature = u_fetch.payload(KIND_KEY, requests[layout_request][111:80]);
+  layout    = signature[125:94];
+  page      = pair_translation(walk_request, 1);
+  play(walk_request, 1, 4000);
+  play(layout_request, 1, 4000);
+
+  expected          = 0;
+  checked           = 0;
+  consecutive       = 0;
+  layout_first      = 0;
+  translation_first = 0;
+  for (int offset = LAYOUT_OFFSET_FIRST; offset <= LAYOUT_OFFSET_LAST; offset++) begin
+    expected++;
+
+    // One translation miss alone leaves every tag free and tag 0 the last one sent.
+    u_axi.expect_write(REG_INV_TRANSLATION, page, 4'hF, ORDER_TOGETHER, RESP_OKAY);
+    u_fetch.miss_cycles.delete();
+    u_fetch.miss_words.delete();
+    play(walk_request, 1, 4000);
+    read_register(REG_MISS_STATUS, miss_status);
+    if (u_fetch.miss_words.size() != 1 || miss_status[4:0] != 5'd0 ||
+        u_fetch.miss_words[0][39:38] != KIND_TRANSLATION ||
+        u_fetch.miss_words[0][35:32] != 4'd0 || u_fetch.miss_words[0][31:0] != page) begin
+      bench_error($sformatf("layout_miss_before_translation, offset %0d: start state not reached: the walk with translation %h invalidated sent %0d misses (first %h), then MISS_STATUS %h; expected that miss alone, on index 0, and no tag in use",
+                            offset, page, u_fetch.miss_words.size(),
+                            u_fetch.miss_words.size() > 0 ? u_fetch.miss_words[0] : 40'h0,
+                            miss_status));
+      continue;
+    end
+
+    // two misses
+    u_axi.expect_write(REG_INV_LAYOUT, layout, 4'hF, ORDER_TOGETHER, RESP_OKAY);
+    u_axi.expect_write(REG_INV_TRANSLATION, page, 4'hF, ORDER_TOGETHER, RESP_OKAY);
+    u_fetch.miss_cycles.delete();
+    u_fetch.miss_words.delete();
+    step(2);
+
+    // Fills are held until both misses are out, so tag 0 is still in use when the second miss
+    // takes its tag.
+    u_fetch.hold_new = 1'b1;
+    ignore_gaps      = 1'b1;
+    offer(walk_request, 1);
+    step(offset);
+    offer(layout_request, 1);
+    wait_until_outstanding(2, 400);
+    u_fetch.hold_new = 1'b0;
+    wait_quiet(4000);
+    ignore_gaps = 1'b0;
+
+    distance = accept_cycle[layout_request] - accept_cycle[walk_request];
+    if (distance != offset) begin
+      bench_error($sformatf("layout_miss_before_translation, offset %0d: the level-1 request was taken %0d edges after the walk",
+                            offset, distance));
+      continue;
+    end
+    if (u_fetch.miss_words.size() != 2) begin
+      bench_error($sformatf("layout_miss_before_translation, offset %0d: %0d misses sent, expected layout %h and translation %h",
+                            offset, u_fetch.miss_words.size(), layout, page));
+      continue;
+    end
+    first       = u_fetch.miss_words[0];
+    second      = u_fetch.miss_words[1];
+    first_edge  = u_fetch.miss_cycles[0] - accept_cycle[walk_request];
+    second_edge = u_fetch.miss_cycles[1] - accept_cycle[walk_request];
+    if (!(first[39:38] == KIND_LAYOUT && first[31:0] == layout &&
+          second[39:38] == KIND_TRANSLATION && second[31:0] == page) &&
+        !(first[39:38] == KIND_TRANSLATION && first[31:0] == page &&
+          second[39:38] == KIND_LAYOUT && second[31:0] == layout)) begin
+      bench_error($sformatf("layout_miss_before_translation, offset %0d: misses %h and %h sent, expected layout %h and translation %h",
+                            offset, first, second, layout, page));
+      continue;
+    end
+    if (first[35:32] != 4'd0 || second[35:32] != 4'd1) begin
+      bench_error($sformatf("layout_miss_before_translation, offset %0d: kind %0d index %0d left at walk + %0d, then kind %0d index %0d at walk + %0d; expected indices 0 and 1 with index 0 first",
+                            offset, first[39:38], first[35:32], first_edge, second[39:38],
+                            second[35:32], second_edge));
+      continue;
+    end
+    checked++;
+    if (second_edge == first_edge + 1) consecutive++;
+    if (first[39:38] == KIND_LAYOUT) layout_first++;
+    else translation_first++;
+  end
+
+  $display("layout_miss_before_translation: %0d of %0d offsets checked (level-1 request %0d to %0d edges after the walk), index 0 on the layout miss at %0d and on the translation miss at %0d, the two misses on consecutive edges at %0d",
+           checked, expected, LAYOUT_OFFSET_FIRST, LAYOUT_OFFSET_LAST, layout_first,
+           translation_first, consecutive);
+  if (checked != expected)
+    bench_error($sformatf("layout_miss_before_translation: %0d of %0d offsets checked", checked,
+                          expected));
+  if (layout_first == 0 || translation_first == 0)
+    bench_error("layout_miss_before_translation: the sweep never put the layout miss on both sides of the translation miss");
   check_counters();
 endtask
 
