@@ -41,12 +41,15 @@ Run p17 repeated the flow from an empty build folder on a replaced build machine
 `0e8fc2b`, which adds the lane resume rule to the specification and its test to the bench
 (`runs/p17-lane-resume.rst`). Both revisions give SIGNOFF PASS again (29 and 30 checks passed),
 with the same final figures and the same recorded figures as p15, and mutants 29 of 30.
+Run p18 signed off `428ed18` on p17's build, which adds the rules for tag choice and drain to the
+specification and a test of them to the bench (`runs/p18-layout-miss-order.rst`). Both revisions
+give SIGNOFF PASS (29 and 30 checks passed) with p15's figures, and every mutant is caught.
 
 ## Targets and results
 
 Measured figures are from the sign-off runs named in each column (`runs/p15-clean-checkout.rst`,
-`runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`, and `runs/p17-lane-resume.rst` for the
-mutants). Timing, power and IR figures rest on the typical-only SRAM views and are estimates in
+`runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`, and `runs/p18-layout-miss-order.rst` for
+the mutants). Timing, power and IR figures rest on the typical-only SRAM views and are estimates in
 that respect.
 
 | target | specification | base revision, run p15 | ECO revision, run e03 |
@@ -68,7 +71,7 @@ that respect.
 | scan | 8 chains, shift on the final netlist | 7 chains of 1,702 or 1,703 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | same RTL |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in p17 (p15: 28 of 30) | 29 of 30, 20 of 20 in p17 |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in p18 (p15: 28 of 30) | 30 of 30, 20 of 20 in p18 |
 | RTL match | final netlist equal to the RTL | equiv and rtl pass | equiv and rtl pass |
 
 ## Build
@@ -125,16 +128,9 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 
 ## Known weaknesses
 
-- One mutant survives: `layout_missed` stuck at 0 in the translation-miss grant
-  (`rtl/skr_seq.sv`). A translation miss is then granted in the cycle in which a layout lookup
-  misses instead of the next, so it can leave ahead of the key and layout misses of that cycle.
-  We ran an RTL copy with this change beside the RTL through the 40 offsets of the
-  translation-meets-layout-miss case. Four offsets differ at the ports, only in the order and
-  edges of the misses, and there the walk's last pair comes 2 cycles sooner. The pairs and the set
-  of misses are unchanged. Which order is right depends on the tag indices and on the cycle in
-  which each miss is raised, and neither shows at the ports, so a test would need a cycle-level
-  model of the lookup pipeline and the miss tags. The bench has none, and the specification
-  gives no lower bound on miss or pair timing.
+- The miss order test covers one level-1 request against one level-0 walk, a layout miss against
+  a translation miss and a `miss_ready` held high. The order of a key miss and a layout miss
+  raised in one cycle is not tested.
 - The lane resume test covers level-0 requests, successful translation fills and a `pair_ready`
   held high. Which lane a request holds does not show at the ports, so the test takes all five
   lanes as used because its five requests hold lanes at the same time.
@@ -155,7 +151,7 @@ Release 1.0 is the commit tagged `v1.0`. It ships the base revision of run p15 a
 revision of run e03, made by `make signoff` from a clean checkout of `2664253`, and signed off
 with `signoff run --release` on each configuration (SIGNOFF PASS, 30 and 31 checks passed,
 `runs/p15-clean-checkout.rst`). The hand-off views are those that `make handoff` writes from the
-same databases. Nothing is pending. At the release two mutants survived. Run p17 signs off the
-later commit `0e8fc2b`, whose RTL, constraints and flow are those of the release and whose bench
-catches one of the two (SIGNOFF PASS on both configurations). `signoff run --release` was not
-repeated at that commit. The remaining survivor is listed under Known weaknesses.
+same databases. Nothing is pending. At the release two mutants survived. Runs p17 and p18 sign
+off the later commits `0e8fc2b` and `428ed18`, whose RTL, constraints and flow are those of the
+release and whose bench catches both (SIGNOFF PASS on both configurations). `signoff run
+--release` was not repeated at those commits.
