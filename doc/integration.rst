@@ -112,8 +112,8 @@ own domain through two flops, so a reset takes effect two to three cycles after 
 and the handshake outputs change only after clock edges.
 
 * ``rst_n`` alone resets the core. Requests in flight are dropped and give no pair. After ``rst_n``
-  rises, ``req_ready`` and ``fill_ready`` stay low for the 256-cycle sweep of the caches, and no
-  miss or pair is offered. Core-side registers answer SLVERR until the sweep ends. Misses already
+  rises, ``req_ready`` and ``fill_ready`` stay low for 258 cycles, the two synchroniser edges and
+  the 256-cycle sweep of the caches, and no miss or pair is offered. Core-side registers answer SLVERR until the sweep ends. Misses already
   sent stay outstanding, and their fills are dropped and counted. The configuration registers keep
   their values.
 * ``cfg_rst_n`` alone returns the AXI4-Lite port and the configuration registers to their reset

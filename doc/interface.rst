@@ -39,8 +39,8 @@ port                   dir    clock      function
 ``scan_out[7:0]``      out               scan chain outputs
 =====================  =====  =========  ====================================================
 
-``req_ready`` and ``fill_ready`` are low while ``rst_n`` is low and for 256 cycles after it rises
-(the sweep). Then ``fill_ready`` stays high, and ``req_ready`` is high whenever a request slot is
+``req_ready`` and ``fill_ready`` are low while ``rst_n`` is low and for 258 cycles after it rises
+(two synchroniser edges and the 256-cycle sweep). Then ``fill_ready`` stays high, and ``req_ready`` is high whenever a request slot is
 free and ``CTRL.ENABLE`` is set. ``miss_valid`` and ``pair_valid`` are low during reset and the
 sweep.
 

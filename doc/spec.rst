@@ -445,12 +445,15 @@ Each reset is synchronised on both edges by two flip-flops in its own domain, an
 uses synchronous reset. Every handshake output (``req_ready``, ``fill_ready``, ``miss_valid``,
 ``pair_valid``, and the ``csr_*`` ready and valid outputs) is gated by the output of the same
 synchroniser flop that drives the domain's reset, so it changes only after a clock edge and falls
-at the first edge at which the logic sees its reset.
+at the first edge at which the logic sees its reset. A transfer can therefore still complete at
+the first two edges of the domain's clock after its reset pin falls, and none after them.
 
-* ``rst_n`` alone: the core is reset. Requests in flight are dropped and give no pair. For 256
-  cycles after ``rst_n`` rises, the cache valid bits are swept, and ``req_ready`` and ``fill_ready``
-  stay low and no miss or pair is offered. The epoch advances and outstanding tags become orphaned
-  as above. The configuration registers keep their values. Counters in the core are cleared.
+* ``rst_n`` alone: the core is reset. Requests in flight are dropped and give no pair. The core
+  leaves reset at the second ``clk`` edge after ``rst_n`` rises, when the release has passed the
+  synchroniser, and then sweeps the cache valid bits for 256 cycles. So ``req_ready`` and
+  ``fill_ready`` are low and no miss or pair is offered at the first 258 edges after ``rst_n``
+  rises, and ``fill_ready`` is high at edge 259. The epoch advances and outstanding tags become
+  orphaned as above. The configuration registers keep their values. Counters in the core are cleared.
 * ``cfg_rst_n`` alone: the AXI4-Lite port and the configuration registers return to their reset
   values, and the core sees that as register writes. Traffic goes on.
 * Both together: as both of the above, and the miss tag record and the epoch are cleared.

@@ -137,8 +137,6 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 - A write response given after an invalidation is queued but before it reaches the cache port
   cannot be seen at the ports, because the queued invalidation goes ahead of every later lookup.
   The bench's invalidation cases would not catch such a fault.
-- The specification counts the 256-cycle sweep from the reset pin; the bench counts it from the
-  synchroniser output, two edges later, as the RTL does.
 - Not reached by any test: the PTC's blocked invalidation, an invalidation clear waiting behind a
   fill, a full miss skid buffer, the test-mode bypass of the reset synchronisers and the lane state
   machine's default case.
