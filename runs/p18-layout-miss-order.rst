@@ -54,8 +54,22 @@ shift on all 8 chains, four-state reset), and each fault case failed as it must.
 check of the ECO revision did not run again, because its inputs are unchanged, and its report from
 p17 stands (``CHECK PASS``, and ``CHECK FAIL: 10 misses`` on its fault case).
 
-Not done: ``signoff run --release`` at this commit is recorded in the README if it was run. The
-hand-off views were not written again.
+Release check
+-------------
+
+``signoff run --release`` then ran on each configuration on the same build, in a checkout of
+``249d250``, whose files differ from ``428ed18`` only in the README and the records::
+
+   signoff run signoff/skr.toml -j 7 --release
+   SIGNOFF PASS skr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   signoff run signoff/skr_eco.toml -D base=build/flow -D eco=build/eco -j 7 --release
+   SIGNOFF PASS skr_eco: 31 passed; not applicable: antenna, levels, faults
+
+The record check compared each run's figures with ``runs/signoff.csv`` and passed (20 and 21
+items). The two runs side by side took 66 minutes.
+
+Not done: the hand-off views were not written again, since the databases are those of p17.
 
 The test covers one pair of requests, one page, a ``miss_ready`` held high and a layout miss
 against a translation miss. The order of a key miss and a layout miss in one cycle is not tested.

@@ -151,5 +151,6 @@ with `signoff run --release` on each configuration (SIGNOFF PASS, 30 and 31 chec
 `runs/p15-clean-checkout.rst`). The hand-off views are those that `make handoff` writes from the
 same databases. Nothing is pending. At the release two mutants survived. Runs p17 and p18 sign
 off the later commits `0e8fc2b` and `428ed18`, whose RTL, constraints and flow are those of the
-release and whose bench catches both (SIGNOFF PASS on both configurations). `signoff run
---release` was not repeated at those commits.
+release and whose bench catches both. `signoff run --release` gives SIGNOFF PASS on both
+configurations at `249d250` (run p18, 30 and 31 checks passed), whose files differ from
+`428ed18` only in the README and the records.
