@@ -469,6 +469,65 @@ registers and chains 0 to 6 the ``clk`` registers, so no chain changes clock. Th
 synchronisers are bypassed by ``test_mode``, and no chain ends on a synchroniser's first stage.
 Clock gates are ``skr_clock_gate`` instances whose test enable is ``scan_en``.
 
+Clock gating
+~~~~~~~~~~~~
+
+Most registers of the block load only in a small share of cycles, so wide register groups sit
+behind clock gates. A gate closes in every cycle in which none of its registers loads, and the
+registers behind it keep their value exactly as they would with a hold multiplexer. Each gate's
+enable is the group's load condition or a wider condition that contains it. Where the gate enable
+is wider, the register keeps its own load condition as well, so its value is the same in every
+cycle. The block's function at the ports and at every register is the same as without the gates.
+
+The gate enable is taken from flops or from shallow logic behind them wherever the exact load
+condition depends on a cache hit or a port input late in the cycle, because the gate's clock pin
+sits ahead of its registers in the tree and its enable has less time than their data.
+
+The load shares below were measured on the testbench's workload run (9,811 ``clk`` cycles) by
+simulating the synthesised netlist with a counter on every register (``make enable-duty``). A
+share is the mean over a group's flops of the cycles in which the flop loads.
+
+=============  ======================================  =====  ======  =========================================
+unit           registers                               flops  load    gate enable, one gate each
+=============  ======================================  =====  ======  =========================================
+``skr_lane``   loop state, request tag, level, error,  330    0.16    lane not idle in a loading state: a kill,
+               miss identifier (each lane)                            ``go`` in IDLE, OUTER_INIT, GUARD_INIT,
+                                                                      SETUP, RUN with its step picked, or ASK
+                                                                      and WAIT with a fill hit
+``skr_seq``    lane request copy and its keys (each    204    0.06    the lane reserved, or its outer or inner
+               lane)                                                  context saved
+``skr_seq``    slot miss tags (4 slots a gate)         16     0.007   first lookup done on one of the 4 slots
+``skr_seq``    replay buffer                           270    0.22    a replay issued or a slot read back
+``skr_seq``    fill register (F1)                      180    0.008   a fill word in the port register
+``skr_seq``    lane lookup registers, key and layout   40     0.00    the key or layout lookup loaded
+``skr_seq``    kept request end                        44     0.00    a lane kept on a first-lookup miss
+``skr_kcc``    pseudo-LRU bits (16 sets a gate)        48     0.004   an update to one of the 16 sets
+``skr_ptc``    last translations (each lane)           80     0.13    a fill taken by the lane, or its step
+                                                                      valid in the PA stage
+``skr_pair_out`` skid buffer (each entry)              192    0.00    a pair pushed while the entry is next
+``skr_fill_in``  fill port register and tag select     176    0.008   a fill accepted
+``skr_req_in``   request skid register                 128    0.15    a request accepted
+``skr_miss_out`` output register and skid buffer       120    0.008   a miss offered, or one in the buffer
+=============  ======================================  =====  ======  =========================================
+
+The five lane context banks and the CSR registers had gates before these (318 flops each lane,
+354 in the CSR). The miss tag table (576 flops) stays ungated: its load condition is the W-stage
+miss decision, which starts from the cache hit late in the cycle, and any wider condition from
+flops holds in about half of all cycles.
+
+At reset and in shift, the gates behave as follows.
+
+* No gated register has a reset of its own, and none is read before the logic that needs it
+  loads it. A gate is closed while its enable is low during reset, and its registers keep
+  whatever they held.
+* The enables come from registers that reset clears, or from the ports, so every enable has a
+  known value from the first edge after reset is asserted.
+* In ``shift`` the test enable (``scan_en``) opens every gate, so each chain shifts at every
+  edge. Back in ``func`` the gate follows its enable again from the first edge at which
+  ``scan_en`` is low.
+* The gate latches its enable while ``clk`` is low. A register loaded in the cycle in which its
+  gate closes takes its value at that edge, and holds it from the next.
+
 Units
 -----
 

@@ -128,8 +128,10 @@ estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_tns_percent -skip_last_gasp -verbose
 macro_hold_margin on
+crossing_hold_margin on
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 macro_hold_margin off
+crossing_hold_margin off
 detailed_placement
 check_placement -verbose
 global_connect

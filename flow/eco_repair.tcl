@@ -18,6 +18,11 @@ set_dont_use $dont_use
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
+# Paths between the two clocks keep the extra hold margin of the earlier repairs, so that no swap
+# takes it back.
+source [file dirname [info script]]/macro_hold.tcl
+crossing_hold_margin on
+
 # PARASITICS
 # The parasitics are those that the eco stage extracted from exactly these routes. REPAIR_TRIAL=1
 # leaves out the detailed route and the extraction, for a trial on a global-routed database
@@ -533,7 +538,9 @@ if {$outcome eq "repaired"} {
 }
 unset_path_exceptions -setup -from [get_ports scan_en]
 unset_path_exceptions -hold -from [get_ports scan_en]
+crossing_hold_margin off
 write_sdc -no_timestamp $out/repair.sdc
+crossing_hold_margin on
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 

@@ -37,8 +37,10 @@ global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
 source [file dirname [info script]]/macro_hold.tcl
 macro_hold_margin on
+crossing_hold_margin on
 repair_timing -hold -hold_margin $hold_margin
 macro_hold_margin off
+crossing_hold_margin off
 detailed_placement
 check_placement -verbose
 global_connect

@@ -20,3 +20,17 @@ proc macro_hold_margin {state} {
     unset_clock_uncertainty -hold $pins
   }
 }
+
+# The hand-off views are timed with ideal edges at the clock ports, which leave the paths between
+# clk and cfg_clk about 6 ps less hold than sign-off's modelled port drivers do (run p14: -2.87 ps
+# at FF). During hold repair those paths carry 10 ps more than the SDC's 33 ps, so the views pass
+# without any condition on the parent's clock drivers.
+set crossing_hold_extra 10
+set crossing_hold_uncertainty 33       ;# the SDC's hold uncertainty between the clocks, ps
+
+proc crossing_hold_margin {state} {
+  set uncertainty $::crossing_hold_uncertainty
+  if {$state eq "on"} { set uncertainty [expr {$uncertainty + $::crossing_hold_extra}] }
+  set_clock_uncertainty -from [get_clocks clk] -to [get_clocks cfg_clk] -hold $uncertainty
+  set_clock_uncertainty -from [get_clocks cfg_clk] -to [get_clocks clk] -hold $uncertainty
+}

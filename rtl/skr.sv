@@ -100,6 +100,7 @@ module skr #(
   skr_req_in u_req_in (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .port_enable (request_enable),
     .req_valid   (req_valid),
     .req_ready   (req_ready),
@@ -112,6 +113,7 @@ module skr #(
   skr_fill_in u_fill_in (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .port_enable (port_enable),
     .fill_valid  (fill_valid),
     .fill_ready  (fill_ready),
@@ -124,6 +126,7 @@ module skr #(
   skr_miss_out u_miss_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .port_enable   (port_enable),
     .mo_valid      (mo_valid),
     .mo_ready      (mo_ready),
@@ -204,6 +207,7 @@ module skr #(
   ) u_seq (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .both_rst      (both_rst),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
@@ -274,6 +278,7 @@ module skr #(
   skr_kcc u_kcc (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .k_valid     (kc_valid),
     .k_op        (kc_op),
     .k_key       (kc_key),
@@ -325,6 +330,7 @@ module skr #(
   ) u_backend (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .ctx_clk     (ctx_clk),
     .ctx_we      (ctx_we),
     .ctx_sel     (ctx_sel),
@@ -358,6 +364,7 @@ module skr #(
   skr_pair_out u_pair_out (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .port_enable   (port_enable),
     .in_valid      (pair_push),
     .in_data       (pair_word),

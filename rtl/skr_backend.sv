@@ -6,6 +6,7 @@ module skr_backend
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
   input  logic [LANES-1:0]            ctx_clk,
 
   // LANE CONTEXTS
@@ -80,6 +81,7 @@ module skr_backend
       .clk             (clk),
       .ctx_clk         (ctx_clk[i]),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .ctx_we          (ctx_we[i]),
       .ctx_sel         (ctx_sel[i]),
       .ctx_data        (ctx_data),
@@ -156,6 +158,7 @@ module skr_backend
   ) u_ptc (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .remap_valid     (remap_valid),
     .remap           (remap),
     .remap_advance   (remap_advance),

@@ -2,6 +2,7 @@
 module skr_fill_in (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         port_enable,
 
   // PINS
@@ -16,6 +17,7 @@ module skr_fill_in (
 );
 
   logic accept;
+  logic word_clk;
 
   assign fill_ready = port_enable;
   assign accept     = fill_valid && port_enable;
@@ -29,11 +31,16 @@ module skr_fill_in (
 
   // The miss tag index is decoded here, ahead of the register, because the sequencer's tag
   // lookup and the cache's victim choice behind it take most of the next cycle.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      fi_data       <= fill_data;
-      fi_tag_select <= 16'd1 << fill_data[155:152];
-    end
+  skr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    fi_data       <= fill_data;
+    fi_tag_select <= 16'd1 << fill_data[155:152];
   end
 
 endmodule

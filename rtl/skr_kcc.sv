@@ -2,6 +2,7 @@
 module skr_kcc (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // PORT
   input  logic         k_valid,
@@ -172,9 +173,9 @@ module skr_kcc (
   // the way in the upper pair. One write per cycle: the sweep, else a fill (one cycle after its
   // write, from the K1 registers), else a hit (one cycle after W1). A hit that meets a fill is not
   // recorded, which only ages the order a little.
-  logic [255:0] plru_pair;
-  logic [255:0] plru_lower;
-  logic [255:0] plru_upper;
+  logic [15:0][15:0] plru_pair;    // set 16 * group + bit
+  logic [15:0][15:0] plru_lower;
+  logic [15:0][15:0] plru_upper;
   logic         fill_update;
   logic         sweep_update;
   logic         hit_update;
@@ -191,15 +192,27 @@ module skr_kcc (
   assign update_set   = (sweep_update || fill_update) ? k1_key[7:0] : w_key[7:0];
   assign update_way   = fill_update ? k1_way : w_way;
 
-  // The sweep clears every set after reset, so these bits need no reset of their own.
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 256; s++) begin
-      if (update && update_set == 8'(s)) begin
-        plru_pair[s] <= !sweep_update && !update_way[1];
-        if (sweep_update || !update_way[1])
-          plru_lower[s] <= !sweep_update && !update_way[0];
-        if (sweep_update || update_way[1])
-          plru_upper[s] <= !sweep_update && !update_way[0];
+  // The sweep clears every set after reset, so these bits need no reset of their own. Each
+  // group of 16 sets has its own clock gate.
+  logic [15:0] plru_clk;
+
+  for (genvar group = 0; group < 16; group++) begin : g_plru
+    skr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (update && update_set[7:4] == 4'(group)),
+      .test_enable (scan_en),
+      .gclk        (plru_clk[group])
+    );
+
+    always_ff @(posedge plru_clk[group]) begin
+      for (int s = 0; s < 16; s++) begin
+        if (update_set[3:0] == 4'(s)) begin
+          plru_pair[group][s] <= !sweep_update && !update_way[1];
+          if (sweep_update || !update_way[1])
+            plru_lower[group][s] <= !sweep_update && !update_way[0];
+          if (sweep_update || update_way[1])
+            plru_upper[group][s] <= !sweep_update && !update_way[0];
+        end
       end
     end
   end
@@ -224,7 +237,8 @@ module skr_kcc (
   logic [1:0] victim_way_now;
 
   always_comb begin
-    victim_bits = {plru_upper[victim_set], plru_lower[victim_set], plru_pair[victim_set]};
+    victim_bits = {plru_upper[victim_set[7:4]][victim_set[3:0]], plru_lower[victim_set[7:4]][victim_set[3:0]],
+                   plru_pair[victim_set[7:4]][victim_set[3:0]]};
     if (fill_update && k1_key[7:0] == victim_set)
       victim_bits = touch(victim_bits, k1_way);
     victim_bits_now  = touch(victim_bits, k_way);

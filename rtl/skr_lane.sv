@@ -5,6 +5,7 @@ module skr_lane
   input  logic                 clk,
   input  logic                 ctx_clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // CONTEXTS AND START
   input  logic                 ctx_we,
@@ -553,7 +554,32 @@ module skr_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  // LOOP CLOCK
+  // The loop registers load only in the states below. In RUN the gate follows the lane's own
+  // copy of the pick, since a take always falls on a picked lane and the take itself comes late.
+  logic walk_load;
+  logic walk_clk;
+
+  assign walk_load = kill ||
+                     (state == IDLE && go) ||
+                     state == OUTER_INIT ||
+                     state == GUARD_INIT ||
+                     state == SETUP ||
+                     (state == RUN && step_picked) ||
+                     ((state == ASK || state == WAIT) && fill_hit);
+
+  skr_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gclk        (walk_clk)
+  );
+
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (!step_taken || step_picked);
+
+  always_ff @(posedge walk_clk) begin
     if (kill) begin
       walk       <= restore_walk;
       wait_id    <= restore_id;

@@ -2,6 +2,7 @@
 module skr_miss_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        port_enable,
 
   // SEQUENCER
@@ -67,14 +68,25 @@ module skr_miss_out (
   end
 
   // WORDS
-  always_ff @(posedge clk) begin
+  // The words load only while a miss is offered or one waits in the buffer. The gate enable is
+  // taken from those two alone, since the hold enable waits for miss_ready from the pin.
+  logic word_clk;
+
+  skr_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (mo_valid || skid_count != 2'd0),
+    .test_enable (scan_en),
+    .gclk        (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (skid_pop)
       out_data <= skid_first;
     else if (push_direct)
       out_data <= mo_data;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     if (skid_pop) begin
       skid_first <= (skid_count == 2'd2) ? skid_second : mo_data;
       if (skid_count == 2'd2 && skid_push)

@@ -2,6 +2,7 @@
 module skr_pair_out (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          port_enable,
 
   // FROM THE PTC
@@ -23,7 +24,7 @@ module skr_pair_out (
 
   logic               head_valid;
   logic [SKID-1:0]    skid_valid;
-  logic [191:0]       skid_data [SKID];
+  logic [SKID-1:0][191:0] skid_data;
   logic [1:0]         read_slot;
   logic [1:0]         write_slot;
   logic               pop;
@@ -69,10 +70,22 @@ module skr_pair_out (
   end
 
   // SKID BUFFER
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < SKID; slot++)
-      if (skid_write && write_slot == 2'(slot))
+  // Each entry's gate opens when a pair arrives while the entry is next to be written. The entry's
+  // own load condition waits for pair_ready from the pin, so it stays inside.
+  logic [SKID-1:0] skid_clk;
+
+  for (genvar slot = 0; slot < SKID; slot++) begin : g_skid
+    skr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_valid && write_slot == 2'(slot)),
+      .test_enable (scan_en),
+      .gclk        (skid_clk[slot])
+    );
+
+    always_ff @(posedge skid_clk[slot]) begin
+      if (skid_write)
         skid_data[slot] <= in_data;
+    end
   end
 
   // The stall flag keeps the buffer from overflowing.

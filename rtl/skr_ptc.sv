@@ -6,6 +6,7 @@ module skr_ptc
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // REMAP
   input  logic                        remap_valid,
@@ -387,8 +388,19 @@ module skr_ptc
   end
 
   // LAST TRANSLATIONS
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+  // A lane's gate opens on its fill or on any valid step of the lane here. The step's own load
+  // condition waits for the translation compare, so it stays inside.
+  logic [LANES-1:0] last_clk;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_last
+    skr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_take[lane] || (pt_valid && pt.lane == LANE_BITS'(lane))),
+      .test_enable (scan_en),
+      .gclk        (last_clk[lane])
+    );
+
+    always_ff @(posedge last_clk[lane]) begin
       if (fill_take[lane] && !fill_take_guard[lane])
         last_data[lane] <= fill_frame;
       else if (passed && !pt_prefetch && !pt.error && pt.lane == LANE_BITS'(lane))

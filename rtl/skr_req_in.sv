@@ -2,6 +2,7 @@
 module skr_req_in (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         port_enable,
 
   // PINS
@@ -24,6 +25,7 @@ module skr_req_in (
   logic         head_open;
   logic         head_valid_d;
   logic         skid_valid_d;
+  logic         skid_clk;
 
   assign req_ready = ready_q && port_enable;
   assign accept    = req_valid && req_ready;
@@ -62,7 +64,19 @@ module skr_req_in (
       head_data <= skid_data;
     else if (head_open && accept)
       head_data <= req_data;
-    if (accept && !(head_open && !skid_valid))
+  end
+
+  // The skid gate opens on every accepted request, because the skid's own load condition waits
+  // for the sequencer's ready late in the cycle.
+  skr_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!(head_open && !skid_valid))
       skid_data <= req_data;
   end
 

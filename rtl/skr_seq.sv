@@ -4,6 +4,7 @@ module skr_seq #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   both_rst,
 
   // REQUEST PORT
@@ -377,7 +378,17 @@ module skr_seq #(
       f1_valid <= fill_take;
   end
 
-  always_ff @(posedge clk) begin
+  // The fill registers load only on a taken fill, which is always a fill word in the port register.
+  logic fill_clk;
+
+  skr_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fi_valid),
+    .test_enable (scan_en),
+    .gclk        (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     if (fill_take) begin
       f1_kind    <= fill_kind;
       f1_tag     <= fill_index;
@@ -441,7 +452,7 @@ module skr_seq #(
   // LANE STATE
   logic [1:0]       lane_state [LANES];
   logic [LANES-1:0]          lane_seen_busy;
-  logic [75:0]      lane_req [LANES];           // tag, offset[43:0], length
+  logic [LANES-1:0][75:0]    lane_req;             // tag, offset[43:0], length
   logic [LANES-1:0]          lane_kept;
   logic [4:0]       lane_done [LANES];
   logic [14:0]      lane_codes [LANES];
@@ -457,10 +468,10 @@ module skr_seq #(
   logic [LANES-1:0]          lane_layout_sel;
   logic [LANES-1:0]          lane_layout_wait;
   logic [3:0]       lane_layout_tag [LANES];
-  logic [31:0]      lane_guard_key [LANES];       // C2, the guard key of C0
-  logic [31:0]      lane_inner_layout [LANES];    // L1, the layout of C1
-  logic [31:0]      lane_inner_data_key [LANES];  // C3
-  logic [31:0]      lane_inner_guard_key [LANES]; // C4
+  logic [LANES-1:0][31:0]    lane_guard_key;       // C2, the guard key of C0
+  logic [LANES-1:0][31:0]    lane_inner_layout;    // L1, the layout of C1
+  logic [LANES-1:0][31:0]    lane_inner_data_key;  // C3
+  logic [LANES-1:0][31:0]    lane_inner_guard_key; // C4
 
   logic                      kept_any;
   logic [41:0]               kept_end_low;
@@ -486,7 +497,7 @@ module skr_seq #(
 
   // SLOTS
   logic [1:0]  slot_state [64];
-  logic [3:0]  slot_tag [64];
+  logic [63:0][3:0] slot_tag;
   logic [63:0] slot_error;
   logic [5:0]  next_free;
   logic        free_any;
@@ -1507,8 +1518,18 @@ module skr_seq #(
   end
 
   // LANE COPIES
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
+  logic [LANES-1:0] copy_clk;
+  logic             kept_clk;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_copy
+    skr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((reserving && reserve_index == LANE_BITS'(l)) || save_outer[l] || save_inner[l]),
+      .test_enable (scan_en),
+      .gclk        (copy_clk[l])
+    );
+
+    always_ff @(posedge copy_clk[l]) begin
       if (reserving && reserve_index == LANE_BITS'(l))
         lane_req[l] <= w1_request;
       if (save_outer[l])
@@ -1519,11 +1540,19 @@ module skr_seq #(
         lane_inner_guard_key[l] <= kc_ctx[61:30];
       end
     end
-    if (keep_lane) begin
-      kept_end_low     <= w1_end_low;
-      kept_end_fits_40 <= w1_end_fits_40;
-      kept_end_fits_42 <= w1_end_fits_42;
-    end
+  end
+
+  skr_clock_gate u_kept_gate (
+    .clk         (clk),
+    .enable      (keep_lane),
+    .test_enable (scan_en),
+    .gclk        (kept_clk)
+  );
+
+  always_ff @(posedge kept_clk) begin
+    kept_end_low     <= w1_end_low;
+    kept_end_fits_40 <= w1_end_fits_40;
+    kept_end_fits_42 <= w1_end_fits_42;
   end
 
   // LANE LOOKUP REGISTERS
@@ -1543,20 +1572,36 @@ module skr_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_key_load) begin
-      lane_key_lane <= lane_key_load_lane;
-      lane_key_item <= key_request_item[lane_key_load_lane];
-      case (key_request_item[lane_key_load_lane])
-        3'd2:    lane_key_id <= lane_guard_key[lane_key_load_lane];
-        3'd3:    lane_key_id <= lane_inner_data_key[lane_key_load_lane];
-        default: lane_key_id <= lane_inner_guard_key[lane_key_load_lane];
-      endcase
-    end
-    if (lane_layout_load) begin
-      lane_layout_lane <= lane_layout_load_lane;
-      lane_layout_id   <= lane_inner_layout[lane_layout_load_lane];
-    end
+  logic key_load_clk;
+  logic layout_load_clk;
+
+  skr_clock_gate u_key_load_gate (
+    .clk         (clk),
+    .enable      (lane_key_load),
+    .test_enable (scan_en),
+    .gclk        (key_load_clk)
+  );
+
+  skr_clock_gate u_layout_load_gate (
+    .clk         (clk),
+    .enable      (lane_layout_load),
+    .test_enable (scan_en),
+    .gclk        (layout_load_clk)
+  );
+
+  always_ff @(posedge key_load_clk) begin
+    lane_key_lane <= lane_key_load_lane;
+    lane_key_item <= key_request_item[lane_key_load_lane];
+    case (key_request_item[lane_key_load_lane])
+      3'd2:    lane_key_id <= lane_guard_key[lane_key_load_lane];
+      3'd3:    lane_key_id <= lane_inner_data_key[lane_key_load_lane];
+      default: lane_key_id <= lane_inner_guard_key[lane_key_load_lane];
+    endcase
+  end
+
+  always_ff @(posedge layout_load_clk) begin
+    lane_layout_lane <= lane_layout_load_lane;
+    lane_layout_id   <= lane_inner_layout[lane_layout_load_lane];
   end
 
   // K2 QUEUE
@@ -1683,11 +1728,25 @@ module skr_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 64; s++)
-      slot_tag[s] <= slot_tag_d[s];
-    slot_error <= slot_error_d;
+  // Slot tags change only at the first lookup's result, so four slots share a gate.
+  logic [15:0] slot_tag_clk;
+
+  for (genvar group = 0; group < 16; group++) begin : g_slot_tag
+    skr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (first_done && key_w1.slot[5:2] == 4'(group)),
+      .test_enable (scan_en),
+      .gclk        (slot_tag_clk[group])
+    );
+
+    always_ff @(posedge slot_tag_clk[group]) begin
+      for (int s = 4 * group; s < 4 * group + 4; s++)
+        slot_tag[s] <= slot_tag_d[s];
+    end
   end
+
+  always_ff @(posedge clk)
+    slot_error <= slot_error_d;
 
   // REQUEST STORE
   skr_rf_64x64 u_rf0 (
@@ -1730,6 +1789,18 @@ module skr_seq #(
       fetch_slot  <= wait_index;
       fetch_error <= slot_error[wait_index];
     end
+  end
+
+  logic replay_clk;
+
+  skr_clock_gate u_replay_gate (
+    .clk         (clk),
+    .enable      (replay_issue || fetch_q),
+    .test_enable (scan_en),
+    .gclk        (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
     if (replay_issue) begin
       replay_reqs[0]   <= replay_reqs[1];
       replay_slots[0]  <= replay_slots[1];

@@ -35,3 +35,25 @@ $(GATE_DIR)/place.v: $(FLOW_DIR)/place.odb
 	printf '%s\n' 'source flow/settings.tcl' 'read_lef $$tech_lef' 'foreach lef [cell_lefs] { read_lef $$lef }' \
 	  'read_db $<' 'write_verilog $@' > $(GATE_DIR)/write_netlist.tcl
 	openroad -no_init -exit -threads 1 $(GATE_DIR)/write_netlist.tcl > $(GATE_DIR)/write_netlist.log 2>&1
+
+# LOAD SHARES
+# Every register group's load share and every clock net's edge rate on the workload run, from
+# the generic netlist of the RTL with a counter on each flop.
+DUTY_DIR ?= build/duty
+DUTY_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DUTY_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: enable-duty
+enable-duty:
+	@mkdir -p $(DUTY_DIR)
+	RTL_FILES="$(DUTY_FILES)" LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM OUT=$(DUTY_DIR)/generic.v \
+	  yosys -q -l $(DUTY_DIR)/generic.log -c scripts/enable_duty.tcl
+	python3 scripts/enable_duty.py instrument $(DUTY_DIR)/generic.v $(DUTY_DIR)/probed.v $(DUTY_DIR)/meta.json
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+	  --Mdir $(DUTY_DIR)/obj --cc --main --exe --top-module skr_tb -o bench --x-initial unique \
+	  --output-split 20000 --output-split-cfuncs 500 -Itb -Irtl tb/gate/ICGx1_ASAP7_75t_R.v rtl/models/*.sv \
+	  $(DUTY_DIR)/probed.v $(DUTY_BENCH) > $(DUTY_DIR)/build.log 2>&1
+	$(MAKE) -s -C $(DUTY_DIR)/obj -f Vskr_tb.mk -j $(THREADS) OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0 >> $(DUTY_DIR)/build.log 2>&1
+	$(DUTY_DIR)/obj/bench +verilator+seed+1 +test=workload +period_ns=1.111 > $(DUTY_DIR)/workload.log
+	python3 scripts/enable_duty.py rank $(DUTY_DIR)/meta.json $(DUTY_DIR)/workload.log > $(DUTY_DIR)/duty.txt
+	head -40 $(DUTY_DIR)/duty.txt
