@@ -33,10 +33,11 @@ synthesised netlist, the core height is ``sqrt((A + 11,704) / 0.53 / 2)``, round
 rows of 0.27 um. The margin of 2.16 um is a whole number of rows and of M4 tracks (0.048 um), so
 macros placed flush with the core's south edge have their pins on track.
 
-The floorplan script computes the core from the netlist at every run. The figures above are
-those of the frozen RTL (run p10), whose outline is 300.24 x 150.12 um. Scan flops, the port
-buffers and placement repair add about 4 points to the utilisation (57.0% after placement), and
-the clock trees and hold buffers one more.
+The outline was computed this way from each synthesis until the RTL was frozen, and it has been
+fixed at 300.24 x 150.12 um since run p10, whose figures stand in the table. The floorplan script
+takes the outline and the core as fixed numbers and only prints the utilisation that the netlist
+gives. Scan flops, the port buffers and placement repair add about 4 points to the utilisation
+(57.0% after placement in run p10), and the clock trees and hold buffers one more.
 
 Macro placement
 ---------------
@@ -166,13 +167,13 @@ a bump, at 2.94%. Halving the M5 pitch brought it to 1.97% on the same placement
 the core M5 straps stand at 2.7 um. Each pair blocks about 7 of the 56 M5 tracks in its pitch,
 and the trial route still has no overflow.
 
-We estimate the drop with OpenROAD's ``analyze_power_grid`` on the placed design, with the
-extraction rules' resistance set on M8 and M9, inputs toggling at 0.2 per cycle and the stated
-macro power. The last estimate (run p06, 182 mW) gives 1.96% on VDD and 2.94% on VSS. Everything
-except the two register files in the south-west corner stays under 1.9%, and why those two drop
-four times as much as tag macros of the same width is still open. The assumed activity gives
-about 4 W/mm2, well above what the plan expected, so the figures stand as estimates until the
-testbench's workload gives activity. Sign-off's ``ir`` check runs once a full layout exists.
+Sign-off's ``ir`` check computes the static drop of each rail on the final layout, with the
+power of the testbench's workload and the stated macro power, fed from the bump points above. On
+the checkerboard array of bumps, run p15 measured 1.31% on VDD and 1.50% on VSS at 110.5 mW. The
+macro power rests on the typical-only SRAM views and the stated allowance, so these figures are
+estimates in that respect. ``make flow-ir`` still gives OpenROAD's own estimate on the placed
+design, with inputs toggling at 0.2 per cycle instead of the workload's activity, so it serves
+only to compare placements.
 
 Clock plan
 ----------
@@ -198,6 +199,11 @@ default of 51 ohm/um is that of the lowest layers and clock nets route on M4 to 
   register arrival of its clock.
 
 Setup is repaired at SS and hold at SS and FF after the tree, and again on the global routes.
+
+The ASAP7 platform has one set of extraction rules, so the SS, TT and FF corners differ in their
+cell libraries only. Every corner is timed with the same wire resistance and capacitance, and
+sign-off's ``corners`` check notes this. No corner covers a wire RC spread, so the hold and setup
+margins at FF and SS include none for it.
 The insertion delays for the integration notes are in the run records.
 
 Scan plan

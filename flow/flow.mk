@@ -31,7 +31,7 @@ define run
 	  if [ $$status -ne 0 ]; then tail -20 $(FLOW_DIR)/$(1).log; fi; exit $$status
 endef
 
-.PHONY: flow-synth flow-cts flow-grt flow-route flow-eco flow-repair flow-final flow-floorplan flow-scan flow-pdn flow-place flow-groute flow-ir flow-image \
+.PHONY: flow-synth flow-cts flow-grt flow-route flow-eco flow-repair flow-final flow-floorplan flow-scan flow-pdn flow-place flow-groute flow-ir flow-image flow-gates \
         flow-sources flow-check flow-check-fault flow-ci flow-image-final flow-picture handoff FORCE
 .DELETE_ON_ERROR:
 FORCE:
@@ -50,6 +50,11 @@ flow-place: $(FLOW_DIR)/place.odb
 flow-groute: $(FLOW_DIR)/groute.rpt
 flow-ir: $(FLOW_DIR)/ir.rpt
 flow-image: $(FLOW_DIR)/place.jpg
+
+# Clock gates of a stage's database: their flops, spread, place and enable slack
+GATES_STAGE ?= place
+flow-gates: $(FLOW_DIR)/$(GATES_STAGE).odb
+	GATES_DB=$< GATES_REPORT=$(FLOW_DIR)/$(GATES_STAGE)_gates.rpt $(OPENROAD) -no_init -exit flow/report_gates.tcl
 flow-image-final: $(FLOW_DIR)/final.jpg
 flow-picture: $(FLOW_DIR)/floorplan.png
 flow-sources: $(FLOW_DIR)/power_sources.toml
@@ -123,7 +128,7 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.key
 
 # VT SWAPS AND HOLD BUFFERS ON THE EXTRACTED ROUTES
 $(FLOW_DIR)/repair.key: $(FLOW_DIR)/eco.odb FORCE
-	$(call stamp,$@,$< $(FLOW_DIR)/eco.sdc $(FLOW_DIR)/eco.spef flow/eco_repair.tcl flow/corners.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$< $(FLOW_DIR)/eco.sdc $(FLOW_DIR)/eco.spef flow/eco_repair.tcl flow/corners.tcl flow/macro_hold.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.key
 	$(call run,repair,$(OPENROAD) -no_init -exit flow/eco_repair.tcl)

@@ -59,15 +59,24 @@ module skr_req_in (
   end
 
   // WORDS
-  always_ff @(posedge clk) begin
+  // The gates open on an accepted request, and the head's also on a word in the skid. The words'
+  // own load conditions wait for the sequencer's ready late in the cycle, so they stay inside.
+  logic head_clk;
+
+  skr_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (skid_valid || accept),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (head_open && skid_valid)
       head_data <= skid_data;
     else if (head_open && accept)
       head_data <= req_data;
   end
 
-  // The skid gate opens on every accepted request, because the skid's own load condition waits
-  // for the sequencer's ready late in the cycle.
   skr_clock_gate u_skid_gate (
     .clk         (clk),
     .enable      (accept),

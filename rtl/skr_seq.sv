@@ -303,9 +303,9 @@ module skr_seq #(
 
   // MISS TAG TABLE
   logic [2:0]  tag_state [16];
-  logic [1:0]  tag_kind [16];
-  logic [1:0]  tag_epoch [16];
-  logic [31:0] tag_id [16];
+  logic [15:0][1:0]  tag_kind;
+  logic [15:0][1:0]  tag_epoch;
+  logic [15:0][31:0] tag_id;
   logic [1:0]  epoch_q;
   logic        reset_seen;
   logic [6:0]  free_at_least;   // free tag count >= lookups at W plus index
@@ -1085,19 +1085,34 @@ module skr_seq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (rst_n && !both_rst && tag_free[i] && (key_missed || layout_missed || trans_any)) begin
-        tag_epoch[i] <= epoch_q;
-        if (new_kind_key[i]) begin
-          tag_kind[i] <= KIND_KEY;
-          tag_id[i]   <= kc_hit_key;
-        end else if (new_kind_layout[i]) begin
-          tag_kind[i] <= KIND_LAYOUT;
-          tag_id[i]   <= lc_hit_id;
-        end else begin
-          tag_kind[i] <= KIND_TRANSLATION;
-          tag_id[i]   <= trans_id;
+  // Four tags share a gate, which opens when a miss of this cycle may claim one of their free tags.
+  logic        tag_load;
+  logic [3:0]  tag_clk;
+
+  assign tag_load = rst_n && !both_rst && (key_missed || layout_missed || trans_any);
+
+  for (genvar group = 0; group < 4; group++) begin : g_tag
+    skr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (tag_load && (|tag_free[4 * group +: 4])),
+      .test_enable (scan_en),
+      .gclk        (tag_clk[group])
+    );
+
+    always_ff @(posedge tag_clk[group]) begin
+      for (int i = 4 * group; i < 4 * group + 4; i++) begin
+        if (tag_free[i]) begin
+          tag_epoch[i] <= epoch_q;
+          if (new_kind_key[i]) begin
+            tag_kind[i] <= KIND_KEY;
+            tag_id[i]   <= kc_hit_key;
+          end else if (new_kind_layout[i]) begin
+            tag_kind[i] <= KIND_LAYOUT;
+            tag_id[i]   <= lc_hit_id;
+          end else begin
+            tag_kind[i] <= KIND_TRANSLATION;
+            tag_id[i]   <= trans_id;
+          end
         end
       end
     end

@@ -47,7 +47,7 @@ DUTY_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('des
 enable-duty:
 	@mkdir -p $(DUTY_DIR)
 	RTL_FILES="$(DUTY_FILES)" LIB_DIR=$(FLOW_HOME)/platforms/asap7/lib/NLDM OUT=$(DUTY_DIR)/generic.v \
-	  yosys -q -l $(DUTY_DIR)/generic.log -c scripts/enable_duty.tcl
+	  yosys -l $(DUTY_DIR)/generic.log -c scripts/enable_duty.tcl > /dev/null
 	python3 scripts/enable_duty.py instrument $(DUTY_DIR)/generic.v $(DUTY_DIR)/probed.v $(DUTY_DIR)/meta.json
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
 	  --Mdir $(DUTY_DIR)/obj --cc --main --exe --top-module skr_tb -o bench --x-initial unique \

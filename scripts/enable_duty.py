@@ -3,6 +3,7 @@
 
 instrument: puts a counter on every flop process of the generic netlist and on every clock net.
 rank: reads the run's log and lists the groups by idle flop-cycles.
+gated: counts the flops of a mapped netlist whose clock pin is driven by a clock gate.
 """
 import argparse
 import collections
@@ -142,6 +143,39 @@ def rank(meta_file, log):
         print(f'{unit:34s} {clock:40s} {count / cycles:6.3f}')
 
 
+def gated(netlist):
+    text = open(netlist).read()
+    if len(re.findall(r'^module ', text, re.M)) != 1:
+        sys.exit('the netlist must be flat')
+    cells = re.findall(r'^\s*(\S+)\s+(\\\S+ |\S+)\s*\((.*?)\);', text, re.M | re.S)
+    driver = {}
+    flop_clocks = []
+    gates = 0
+    for master, _, pins in cells:
+        connections = dict((name, net.strip()) for name, net in re.findall(r'\.(\w+)\(([^()]*)\)', pins))
+        if master.startswith('ICG'):
+            gates += 1
+            driver[connections['GCLK']] = ('gate', None)
+        elif master.startswith(('BUF', 'INV', 'CKINV')) and 'Y' in connections:
+            driver[connections['Y']] = ('buffer', connections['A'])
+        elif master.startswith(('DFF', 'SDF')):
+            flop_clocks.append(connections['CLK'])
+    if not flop_clocks:
+        sys.exit('no flop found')
+
+    # Each clock pin is traced back through buffers and inverters to a gate or to anything else.
+    behind = 0
+    for net in flop_clocks:
+        for _ in range(64):
+            kind, source = driver.get(net, ('other', None))
+            if kind != 'buffer':
+                break
+            net = source
+        behind += kind == 'gate'
+    flops = len(flop_clocks)
+    print(f'{gates} clock gates, {behind} of {flops} flops behind them ({100.0 * behind / flops:.1f}%)')
+
+
 parser = argparse.ArgumentParser()
 sub = parser.add_subparsers(dest='command', required=True)
 step = sub.add_parser('instrument')
@@ -151,8 +185,12 @@ step.add_argument('meta')
 step = sub.add_parser('rank')
 step.add_argument('meta')
 step.add_argument('log')
+step = sub.add_parser('gated')
+step.add_argument('netlist')
 args = parser.parse_args()
 if args.command == 'instrument':
     instrument(args.netlist, args.probed, args.meta)
-else:
+elif args.command == 'rank':
     rank(args.meta, args.log)
+else:
+    gated(args.netlist)

@@ -12,6 +12,13 @@ patience = 3
 [limits]
 size_ratio = 0.75
 
+# POWER
+# Standard-cell power on the workload, at most 20% below the 24.7 mW of release 1.0 (run p15).
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.7
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"

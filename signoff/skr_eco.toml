@@ -16,6 +16,13 @@ eco = "build/eco"
 size_ratio = 0.75
 
 # The revision keeps the base's synthesised netlist, so equiv proves the ECO netlist against it.
+# POWER
+# Standard-cell power on the workload, at most 20% below the 24.7 mW of release 1.0 (run p15).
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.7
+
 [files]
 synth = "$base/synth.v"
 odb = "$eco/final.odb"
