@@ -233,3 +233,54 @@ that covers each row, as it is named in this repository.
        abstract and netlist before extraction.
      - Run p11, sign-off routing check (11,472 corner spacing markers; note: no wire has a patch);
        on the layout rebuilt with the fix, routing, drc and lvs pass.
+   * - CG-1
+     - Clock gating plan. With ``pair_ready`` high no pair enters the pair skid buffer, so
+       ``write_slot`` stays 0, and the gate of entry 0 (enable ``in_valid`` and the entry's turn)
+       opens with every pair while its 192 flops load nothing that is read.
+     - medium
+     - The entry's gate enable is its exact load, ``pair_ready`` included (about 320 ps to spare
+       at the gate), and the inner load condition is gone.
+     - ``make enable-duty`` (each gate's clock edge rate against the plan's table); sign-off slack
+       at SS; the bench's ``pair_ready`` stall runs.
+   * - CG-2
+     - The request skid gate opened on every accepted request, and the skid's own load condition
+       inside it could not change any value, since a word accepted into an open head is never read
+       from the skid. The sequencer's ready there comes from two flops.
+     - low
+     - The gate enable is the skid's exact load, and the inner condition is gone.
+     - ``make enable-duty``; sign-off slack at SS.
+   * - CG-3
+     - Under a gate whose enable is wider than the load, a mutant that widens the enable further
+       (``walk_load`` stuck at 1) changes no register and no output, so no test can catch it.
+     - medium
+     - Exact enables where they are cheap: the pair skid, the request skid and the F1 fill
+       registers. The wider enables that stay are power-saving enables in the sense of the mutant
+       rules, which replace a mutant proved to change no output.
+     - Sign-off mutants (mutants.csv lists each replaced or surviving mutant on a gate enable).
+   * - CG-4
+     - The load conditions of the lane layout lookup registers and of the replay buffer come from
+       the lookup arbiter, about 20 cells deep. As gate enables they reach the gate at about
+       1,164 ps, against about 1,138 ps needed at a gate clocked 140 ps after the clock edge.
+     - medium
+     - The key and layout lookup gates open on any lane's request (``key_request``,
+       ``layout_request``, from flops) and the replay gate on a word in the buffer, with the loads
+       kept inside.
+     - Sign-off slack at SS in ``func``, with the gate enables among the endpoints; the gate
+       report of the placed and routed design (``make flow-gates``).
+   * - CG-5
+     - The gates of the fill and request port words sample ``fill_valid`` and ``req_valid`` with a
+       clock about 177 ps ahead of the mean register arrival, while the port registers must keep
+       within 55 ps of it. The clocks check counts flop clock pins only.
+     - low
+     - The two gates are named in the specification and the integration notes as further
+       endpoints of those inputs, timed against the same budgets.
+     - Sign-off slack (port paths into the gate enables) in both revisions; the ECO revision moves
+       the fill pins.
+   * - CG-6
+     - From an unknown start the flops that feed the gate enables are cleared only at the third
+       ``clk`` edge after ``rst_n`` falls, not at the first, so the gated clocks may be unknown
+       until then.
+     - low
+     - The specification states the third edge. The gated registers hold no reset value, so
+       nothing else changes.
+     - The four-state reset simulation of the final netlist (``make reset-x``).

@@ -104,6 +104,11 @@ ports                                              clock      base          ECO 
 In the ECO revision the DMA engine has no input retiming stage, so the pair outputs may take up to
 611 ps of the cycle inside the block, and the engine samples them directly.
 
+``fill_valid`` and ``req_valid`` also drive the enables of the clock gates of their port words.
+Those gates are clocked ahead of the port registers, so each of the two inputs is also timed to a
+gate enable inside the block, against the same budget from the mean register arrival. Sign-off's
+slack check covers those paths with the other port paths.
+
 Resets
 ------
 

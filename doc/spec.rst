@@ -480,48 +480,67 @@ is wider, the register keeps its own load condition as well, so its value is the
 cycle. The block's function at the ports and at every register is the same as without the gates.
 
 The gate enable is taken from flops or from shallow logic behind them wherever the exact load
-condition depends on a cache hit or a port input late in the cycle, because the gate's clock pin
-sits ahead of its registers in the tree and its enable has less time than their data.
+condition depends on a port input late in the cycle or on the translation compare, because the
+gate's clock pin sits ahead of its registers in the tree and its enable has less time than their
+data. The cache hits of the KCC and LDC are registered, so enables built from them are shallow.
 
-The load shares below were measured on the testbench's workload run (9,811 ``clk`` cycles) by
-simulating the synthesised netlist with a counter on every register (``make enable-duty``). A
-share is the mean over a group's flops of the cycles in which the flop loads.
+The shares below were measured on the testbench's workload run (9,811 ``clk`` cycles) by
+simulating the synthesised netlist with a counter on every flop and every clock net (``make
+enable-duty``). The open share is the mean share of cycles in which a group's gates pass a clock
+edge.
 
-=============  ======================================  =====  ======  =========================================
-unit           registers                               flops  load    gate enable, one gate each
-=============  ======================================  =====  ======  =========================================
-``skr_lane``   loop state, request tag, level, error,  330    0.16    lane not idle in a loading state: a kill,
-               miss identifier (each lane)                            ``go`` in IDLE, OUTER_INIT, GUARD_INIT,
-                                                                      SETUP, RUN with its step picked, or ASK
-                                                                      and WAIT with a fill hit
-``skr_seq``    lane request copy and its keys (each    204    0.06    the lane reserved, or its outer or inner
-               lane)                                                  context saved
-``skr_seq``    slot miss tags (4 slots a gate)         16     0.007   first lookup done on one of the 4 slots
-``skr_seq``    replay buffer                           270    0.22    a replay issued or a slot read back
-``skr_seq``    fill register (F1)                      180    0.008   a fill word in the port register
-``skr_seq``    lane lookup registers, key and layout   40     0.00    the key or layout lookup loaded
-``skr_seq``    kept request end                        44     0.00    a lane kept on a first-lookup miss
-``skr_kcc``    pseudo-LRU bits (16 sets a gate)        48     0.004   an update to one of the 16 sets
-``skr_ptc``    last translations (each lane)           80     0.13    a fill taken by the lane, or its step
-                                                                      valid in the PA stage
-``skr_pair_out`` skid buffer (each entry)              192    0.00    a pair pushed while the entry is next
-``skr_fill_in``  fill port register and tag select     176    0.008   a fill accepted
-``skr_req_in``   request skid register                 128    0.15    a request accepted
-``skr_miss_out`` output register and skid buffer       120    0.008   a miss offered, or one in the buffer
-=============  ======================================  =====  ======  =========================================
+================  =====================================  =====  =====  =====  ===============================
+unit              registers                              flops  gates  open   gate enable
+================  =====================================  =====  =====  =====  ===============================
+``skr_lane``      loop state, request tag, level, error  1,780  5      0.25   a kill, ``go`` in IDLE, one of
+                  code and miss identifier (each lane)                        OUTER_INIT, GUARD_INIT and
+                                                                              SETUP, RUN with the lane's step
+                                                                              picked, or ASK and WAIT with a
+                                                                              fill hit
+``skr_seq``       lane request copy and its keys (each   1,020  5      0.11   the lane reserved, or its outer
+                  lane)                                                       or inner context saved
+``skr_seq``       miss tag kind, epoch and identifier    576    4      0.01   a miss in this cycle and a free
+                  (4 tags a gate)                                             tag among the four
+``skr_seq``       slot miss tags (4 slots a gate)        256    16     0.03   a first lookup done on one of
+                                                                              the four slots
+``skr_seq``       replay buffer                          270    1      0.88   a word in the buffer, or a slot
+                                                                              read back
+``skr_seq``       fill registers (F1)                    169    1      0.01   a fill taken
+``skr_seq``       lane lookup registers, key and layout  73     2      0.00   a key or layout request of any
+                                                                              lane
+``skr_seq``       kept request end                       44     1      0.00   a lane kept on a first-lookup
+                                                                              miss
+``skr_kcc``       pseudo-LRU bits (16 sets a gate)       768    16     0.06   an update to one of the 16 sets
+``skr_ptc``       last translations (each lane)          400    5      0.14   a fill taken by the lane, or a
+                                                                              valid step of the lane in PA
+``skr_pair_out``  skid buffer (each entry)               576    3      0.00   a pair written into the entry
+``skr_fill_in``   fill port register and tag select      176    1      0.01   a fill accepted
+``skr_req_in``    request head word                      128    1      0.78   a request accepted or one in the
+                                                                              skid
+``skr_req_in``    request skid word                      128    1      0.15   a request written into the skid
+``skr_miss_out``  output register and skid buffer        120    1      0.01   a miss offered, or one in the
+                                                                              buffer
+================  =====================================  =====  =====  =====  ===============================
 
-The five lane context banks and the CSR registers had gates before these (318 flops each lane,
-354 in the CSR). The miss tag table (576 flops) stays ungated: its load condition is the W-stage
-miss decision, which starts from the cache hit late in the cycle, and any wider condition from
-flops holds in about half of all cycles.
+The gates of the fill and request port words sample ``fill_valid`` and ``req_valid`` at their
+enables. They are clocked ahead of the port registers, which keep to the mean clock arrival, so
+the port budget of those two inputs also binds at the gate enables, where the slack is reported
+with the port paths.
+
+The five lane context banks (318 flops each) and the CSR registers (392 flops) were gated before
+these, so 8,466 of the 12,055 flops are behind gates. The pair output register, the request and
+translation pipeline registers (PT, PA, the lane restore copies) and the K1, W1 and K2 queue
+registers load in most cycles and stay on the ungated tree.
 
 At reset and in shift, the gates behave as follows.
 
 * No gated register has a reset of its own, and none is read before the logic that needs it
   loads it. A gate is closed while its enable is low during reset, and its registers keep
   whatever they held.
-* The enables come from registers that reset clears, or from the ports, so every enable has a
-  known value from the first edge after reset is asserted.
+* The enables come from registers that reset clears, or from ports that the reset gate holds
+  off. From an unknown start, those registers are cleared at the third ``clk`` edge after
+  ``rst_n`` falls, so every enable is known from that edge on. Until then the gated registers,
+  which hold no reset value, may take unknown values.
 * In ``shift`` the test enable (``scan_en``) opens every gate, so each chain shifts at every
   edge. Back in ``func`` the gate follows its enable again from the first edge at which
   ``scan_en`` is low.

@@ -70,22 +70,20 @@ module skr_pair_out (
   end
 
   // SKID BUFFER
-  // Each entry's gate opens when a pair arrives while the entry is next to be written. The entry's
-  // own load condition waits for pair_ready from the pin, so it stays inside.
+  // Each entry's gate opens only when a pair goes into that entry, so its enable waits for
+  // pair_ready from the pin. With the sink ready, no pair enters the skid and every gate stays shut.
   logic [SKID-1:0] skid_clk;
 
   for (genvar slot = 0; slot < SKID; slot++) begin : g_skid
     skr_clock_gate u_gate (
       .clk         (clk),
-      .enable      (in_valid && write_slot == 2'(slot)),
+      .enable      (skid_write && write_slot == 2'(slot)),
       .test_enable (scan_en),
       .gclk        (skid_clk[slot])
     );
 
-    always_ff @(posedge skid_clk[slot]) begin
-      if (skid_write)
-        skid_data[slot] <= in_data;
-    end
+    always_ff @(posedge skid_clk[slot])
+      skid_data[slot] <= in_data;
   end
 
   // The stall flag keeps the buffer from overflowing.

@@ -59,9 +59,10 @@ module skr_req_in (
   end
 
   // WORDS
-  // The gates open on an accepted request, and the head's also on a word in the skid. The words'
-  // own load conditions wait for the sequencer's ready late in the cycle, so they stay inside.
+  // The head's gate opens on an accepted request or a word in the skid, and its own load
+  // condition stays inside. The skid's gate opens exactly when the skid loads.
   logic head_clk;
+  logic skid_load;
 
   skr_clock_gate u_head_gate (
     .clk         (clk),
@@ -77,16 +78,16 @@ module skr_req_in (
       head_data <= req_data;
   end
 
+  assign skid_load = accept && !(head_open && !skid_valid);
+
   skr_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (skid_load),
     .test_enable (scan_en),
     .gclk        (skid_clk)
   );
 
-  always_ff @(posedge skid_clk) begin
-    if (!(head_open && !skid_valid))
-      skid_data <= req_data;
-  end
+  always_ff @(posedge skid_clk)
+    skid_data <= req_data;
 
 endmodule

@@ -378,25 +378,22 @@ module skr_seq #(
       f1_valid <= fill_take;
   end
 
-  // The fill registers load only on a taken fill, which is always a fill word in the port register.
   logic fill_clk;
 
   skr_clock_gate u_fill_gate (
     .clk         (clk),
-    .enable      (fi_valid),
+    .enable      (fill_take),
     .test_enable (scan_en),
     .gclk        (fill_clk)
   );
 
   always_ff @(posedge fill_clk) begin
-    if (fill_take) begin
-      f1_kind    <= fill_kind;
-      f1_tag     <= fill_index;
-      f1_error   <= fill_bad;
-      f1_id      <= fill_tag_id;
-      f1_payload <= fill_payload;
-      f1_way     <= kc_victim_way;
-    end
+    f1_kind    <= fill_kind;
+    f1_tag     <= fill_index;
+    f1_error   <= fill_bad;
+    f1_id      <= fill_tag_id;
+    f1_payload <= fill_payload;
+    f1_way     <= kc_victim_way;
   end
 
   logic f1_key;
@@ -1590,33 +1587,39 @@ module skr_seq #(
   logic key_load_clk;
   logic layout_load_clk;
 
+  // The loads wait for the lookup arbiter late in the cycle, so the gates open on any lane's
+  // request, which comes from flops, and the loads stay inside.
   skr_clock_gate u_key_load_gate (
     .clk         (clk),
-    .enable      (lane_key_load),
+    .enable      (|key_request),
     .test_enable (scan_en),
     .gclk        (key_load_clk)
   );
 
   skr_clock_gate u_layout_load_gate (
     .clk         (clk),
-    .enable      (lane_layout_load),
+    .enable      (|layout_request),
     .test_enable (scan_en),
     .gclk        (layout_load_clk)
   );
 
   always_ff @(posedge key_load_clk) begin
-    lane_key_lane <= lane_key_load_lane;
-    lane_key_item <= key_request_item[lane_key_load_lane];
-    case (key_request_item[lane_key_load_lane])
-      3'd2:    lane_key_id <= lane_guard_key[lane_key_load_lane];
-      3'd3:    lane_key_id <= lane_inner_data_key[lane_key_load_lane];
-      default: lane_key_id <= lane_inner_guard_key[lane_key_load_lane];
-    endcase
+    if (lane_key_load) begin
+      lane_key_lane <= lane_key_load_lane;
+      lane_key_item <= key_request_item[lane_key_load_lane];
+      case (key_request_item[lane_key_load_lane])
+        3'd2:    lane_key_id <= lane_guard_key[lane_key_load_lane];
+        3'd3:    lane_key_id <= lane_inner_data_key[lane_key_load_lane];
+        default: lane_key_id <= lane_inner_guard_key[lane_key_load_lane];
+      endcase
+    end
   end
 
   always_ff @(posedge layout_load_clk) begin
-    lane_layout_lane <= lane_layout_load_lane;
-    lane_layout_id   <= lane_inner_layout[lane_layout_load_lane];
+    if (lane_layout_load) begin
+      lane_layout_lane <= lane_layout_load_lane;
+      lane_layout_id   <= lane_inner_layout[lane_layout_load_lane];
+    end
   end
 
   // K2 QUEUE
@@ -1808,9 +1811,10 @@ module skr_seq #(
 
   logic replay_clk;
 
+  // A replay issue waits for the arbiter, so the gate opens whenever the buffer holds a word.
   skr_clock_gate u_replay_gate (
     .clk         (clk),
-    .enable      (replay_issue || fetch_q),
+    .enable      (replay_valid || fetch_q),
     .test_enable (scan_en),
     .gclk        (replay_clk)
   );
