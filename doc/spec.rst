@@ -594,6 +594,17 @@ KCC: a key's set is ``key[7:0]`` and its tag ``key[31:8]``. Each tag word holds 
 31) and the tag (bits 23:0). A fill writes the way chosen by the set's pseudo-LRU bits unless the
 key is already present, in which case that way is rewritten.
 
+Each set keeps three pseudo-LRU bits, and no access to one set changes the bits of another. The
+pair bit chooses between ways 0 and 1 and ways 2 and 3, and one bit in each pair chooses a way in
+it. The victim is the way that the pair bit and then that pair's bit point to. An access to way w
+points the pair bit at the pair without w and the bit of w's pair at the other way of that pair.
+A lookup that hits and a fill that writes both count as accesses. The sweep after a core reset
+points every bit at way 0, so the first fills of a set take ways 0, 2, 1 and 3 in that order. A
+hit whose bits would be written in the same cycle as a fill's is not recorded, so a hit counts
+for certain only when no fill reaches the cache within a few cycles of its lookup. This rule was
+taken from the RTL after freeze, since the ports show it only through which key a later fill
+evicts.
+
 LDC: an identifier's bank is ``layout[0]``, its word ``layout[8:1]``, and the word holds a valid
 bit (63), the tag ``layout[31:9]`` (bits 62:40) and the layout (bits 2:0).
 

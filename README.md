@@ -110,6 +110,12 @@ The RTL was frozen at `d143c20`. Changes after the freeze, each with its reason:
 - `3078829`: send-pending miss tags leave in rotating order from the one after the last sent. In
   index order a high tag could wait without bound behind low ones that kept being reused.
 
+- `760fd85`, `cf546be` and `8f606ee` (release 1.1): 63 more clock gates on wide register groups, for
+  power. The workload power of release 1.0 (run p15) gave 24.7 mW to the standard cells, of which
+  12.1 mW went to flops and 6.9 mW to the clock network, with 10,073 of the 12,055 flops on
+  ungated clocks. Every gated register keeps its value in every cycle, so the function is
+  unchanged (specification, Clock gating).
+
 Synthesis runs without FSM extraction since run p12, and maps arrays to word registers before any
 pass can share or widen their words since run p13, so every register keeps its RTL encoding and
 name, and the netlist is proved against the RTL register by register (DR-25).
@@ -145,12 +151,15 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. It ships the base revision of run p15 and the ECO
-revision of run e03, made by `make signoff` from a clean checkout of `2664253`, and signed off
-with `signoff run --release` on each configuration (SIGNOFF PASS, 30 and 31 checks passed,
-`runs/p15-clean-checkout.rst`). The hand-off views are those that `make handoff` writes from the
-same databases. Nothing is pending. At the release two mutants survived. Runs p17 and p18 sign
-off the later commits `0e8fc2b` and `428ed18`, whose RTL, constraints and flow are those of the
-release and whose bench catches both. `signoff run --release` gives SIGNOFF PASS on both
-configurations at `249d250` (run p18, 30 and 31 checks passed), whose files differ from
-`428ed18` only in the README and the records.
+Each release is named by the commit that was signed off for it.
+
+| release | commit | base revision | ECO revision | what changed |
+|---|---|---|---|---|
+| 1.0 | `1585d0c` | run p15 | run e03 | first sign-off of both revisions |
+
+Release 1.0 ships the base revision of run p15 and the ECO revision of run e03, made by `make
+signoff` from a clean checkout of `2664253`, and signed off with `signoff run --release` on each
+configuration (SIGNOFF PASS, 30 and 31 checks passed, `runs/p15-clean-checkout.rst`). The
+hand-off views are those that `make handoff` writes from the same databases. Nothing was pending.
+Runs p17 and p18 signed off the later commits `0e8fc2b` and `428ed18`, whose RTL, constraints and
+flow are those of 1.0 and whose bench catches the two mutants that survived at 1.0.
