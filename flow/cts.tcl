@@ -98,6 +98,9 @@ detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file dirname [info script]]/gate_balance.tcl
+detailed_placement
+estimate_parasitics -placement
 source [file dirname [info script]]/balance.tcl
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -116,7 +119,9 @@ report_tns
 set setup_margin 65
 set setup_tns_percent 100
 set hold_margin 10
-set hold_buffer_percent 8
+# Hold buffers may reach 10% of the cells: the gated groups later than the ungated registers
+# left 3,759 hold misses after the tree, against 2,730 in run p15.
+set hold_buffer_percent 10
 source [file dirname [info script]]/macro_hold.tcl
 detailed_placement
 estimate_parasitics -placement

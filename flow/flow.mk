@@ -100,7 +100,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.key
 
 # CLOCK TREES AND TIMING REPAIR
 $(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$@,$< $(FLOW_SDC) flow/cts.tcl flow/balance.tcl flow/corners.tcl flow/macros.tcl flow/macro_hold.tcl flow/report_units.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$< $(FLOW_SDC) flow/cts.tcl flow/gate_balance.tcl flow/balance.tcl flow/corners.tcl flow/macros.tcl flow/macro_hold.tcl flow/report_units.tcl $(FLOW_COMMON))
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.key
 	$(call run,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)

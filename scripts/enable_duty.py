@@ -4,6 +4,8 @@
 instrument: puts a counter on every flop process of the generic netlist and on every clock net.
 rank: reads the run's log and lists the groups by idle flop-cycles.
 gated: counts the flops of a mapped netlist whose clock pin is driven by a clock gate.
+power: splits sign-off's power table of the instances into macros, flops, clock tree, clock gates
+and the other cells.
 """
 import argparse
 import collections
@@ -176,6 +178,46 @@ def gated(netlist):
     print(f'{gates} clock gates, {behind} of {flops} flops behind them ({100.0 * behind / flops:.1f}%)')
 
 
+def power(table):
+    groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    rows = 0
+    for line in open(table):
+        fields = line.rstrip('\n').split('\t')
+        if fields[0] == 'instance':
+            continue
+        if len(fields) != 6:
+            sys.exit(f'unparsed row: {line.strip()}')
+        name, master = fields[0], fields[1]
+        values = [float(v) for v in fields[2:]]
+        if master.startswith('fake'):
+            group = 'macros'
+        elif master.startswith(('SDF', 'DFF')):
+            group = 'flops'
+        elif master.startswith('ICG'):
+            group = 'clock gates'
+        elif 'clkbuf' in name or 'clkload' in name or 'delaybuf' in name or name.startswith('clk'):
+            group = 'clock tree'
+        elif master.startswith(('TAP', 'FILL', 'DECAP')):
+            group = 'physical'
+        else:
+            group = 'other cells'
+        entry = groups[group]
+        entry[0] += 1
+        for index, value in enumerate(values):
+            entry[index + 1] += value
+        rows += 1
+    if not rows:
+        sys.exit('no instance in the table')
+    print(f'{"group":12s} {"cells":>7s} {"internal":>9s} {"switching":>9s} {"leakage":>9s} {"total mW":>9s}')
+    cells = 0.0
+    for group in ('flops', 'clock tree', 'clock gates', 'other cells', 'physical', 'macros'):
+        count, internal, switching, leakage, total = groups[group]
+        print(f'{group:12s} {count:7d} {internal * 1e3:9.3f} {switching * 1e3:9.3f} {leakage * 1e3:9.3f} {total * 1e3:9.3f}')
+        if group != 'macros':
+            cells += total
+    print(f'standard cells {cells * 1e3:.3f} mW')
+
+
 parser = argparse.ArgumentParser()
 sub = parser.add_subparsers(dest='command', required=True)
 step = sub.add_parser('instrument')
@@ -187,10 +229,14 @@ step.add_argument('meta')
 step.add_argument('log')
 step = sub.add_parser('gated')
 step.add_argument('netlist')
+step = sub.add_parser('power')
+step.add_argument('table')
 args = parser.parse_args()
 if args.command == 'instrument':
     instrument(args.netlist, args.probed, args.meta)
 elif args.command == 'rank':
     rank(args.meta, args.log)
-else:
+elif args.command == 'gated':
     gated(args.netlist)
+else:
+    power(args.table)

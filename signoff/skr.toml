@@ -55,6 +55,14 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 committed = "signoff/skr.power.toml"
 built = "build/flow/power_sources.toml"
 
+# EXTRA BENCH
+# The KCC's pseudo-LRU order and the kind of every miss, checked at the ports against the
+# specification's rules.
+[[extra_bench]]
+top = "skr_order_tb"
+files = ["tb/skr_tb_pkg.sv", "tests/bench/skr_order_tb.sv"]
+plusargs = ["+test=victim_order", "+test=layout_misses"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
