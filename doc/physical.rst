@@ -191,7 +191,14 @@ default of 51 ohm/um is that of the lowest layers and clock nets route on M4 to 
   joined to the nearest ungated leaf buffer of the register tree. Left on the root, the tree
   builder gives the 16 macros a tree of their own, clocked well ahead of the flops that launch
   their inputs, and every macro input then needs hold buffers.
-* ``cfg_clk`` drives about 140 flops and ``clk`` about 9,800, so the ``cfg_clk`` tree comes out
+* Each clock gate's output is a clock net of its own, and the tree builder gives it a subtree
+  under the gate, with the gate's clock pin among the sinks of the ungated tree. Its own latency
+  balancing leaves most gated groups early, by up to 80 ps at SS in the first tree of release 1.1,
+  which turns many paths between gated and ungated registers into hold misses. A chain of BUFx4
+  ahead of each early gate's clock pin then brings the mean arrival of its registers to that of
+  the ungated ``clk`` registers (``flow/gate_balance.tcl``, in two rounds). Groups that come out
+  later than the ungated registers, such as the CSR counters, are left as they are.
+* ``cfg_clk`` drives about 140 flops and ``clk`` about 11,900, so the ``cfg_clk`` tree comes out
   some 230 ps shorter. A chain of BUFx4 between the ``cfg_clk`` port and its tree delays it to the
   ``clk`` tree's mean register arrival at SS (``flow/balance.tcl``), so the paths between the two
   clocks see the 25 ps port skew and the tree skew only. Hold between them is then repaired at FF.

@@ -6,7 +6,12 @@ set db $::env(GATES_DB)
 read_db $db
 source $platform_dir/setRC.tcl
 read_sdc [file rootname $db].sdc
-set_propagated_clock [all_clocks]
+# Before the tree the clocks stay ideal.
+set tree_built 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} { set tree_built 1; break }
+}
+if {$tree_built} { set_propagated_clock [all_clocks] }
 estimate_parasitics -placement
 
 # CLOCK GATES

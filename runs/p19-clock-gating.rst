@@ -1,0 +1,83 @@
+p19 and e04: clock gating for release 1.1
+=========================================
+
+Release 1.1 cuts the standard-cell power of the workload by clock gating, with the function, the
+bench and every target of release 1.0 unchanged. Run p19 is the base revision built from the
+gated RTL, and e04 the ECO revision on p19's routed database.
+
+Measurement before the design
+-----------------------------
+
+Sign-off's power check of run p15 (typical corner, the bench's workload run, 10.9 us) gave
+110.5 mW, of which 85.8 mW is the macros' (their Liberty clock-pin power plus the specification's
+allowance). Split by ``scripts/enable_duty.py power`` from the check's table of instances, the
+standard cells take 24.7 mW::
+
+   group          cells  internal switching   leakage  total mW
+   flops          12055    11.758     0.285     0.031    12.074
+   clock tree       920     2.545     4.293     0.003     6.841
+   clock gates       17     0.008     0.001     0.000     0.009
+   other cells    91444     2.079     3.537     0.155     5.771
+
+An idle flop on the ungated tree drew about 1.1 uW (the pair skid buffer, 576 flops that never
+load in the workload), and one behind a closed gate about 0.16 uW (the lane context banks). In
+p15's netlist 1,982 of the 12,055 flops were behind the 17 gates of release 1.0.
+
+``make enable-duty`` simulates the generic netlist of the RTL on the workload run, with a counter
+on every flop process and every clock net. On the RTL of release 1.0, 67% of all flop-cycles were
+idle, and the largest idle groups were the pair skid buffer, the miss tag table, the sequencer's
+lane copies, the pseudo-LRU bits, the slot tags, the last translations, the fill port word and
+the lane loop registers. The specification's clock gating table lists the groups that were gated
+and their measured open shares.
+
+Plan and review
+---------------
+
+The plan (specification, Clock gating) was reviewed before the layout by a reader who had the
+requirements and the plan. It found six faults, CG-1 to CG-6 of the design review table. Two
+were medium: the pair skid gate of entry 0 opened with every pair although the skid never loads
+while ``pair_ready`` is high, and the enables of the lane lookup and replay gates came out of the
+lookup arbiter at about 1,164 ps against about 1,138 ps needed at a gate early in the tree. Both
+were fixed in the RTL (``8f606ee``) before the flow went past placement. A first try of that fix
+kept no inner load condition under the wider lookup gates, and the bench failed on 8 of its 11
+runs (requests that never finished), which made that commit's RTL the one in use.
+
+Mutants
+-------
+
+The sign-off mutant run on the gated RTL drew 30 mutants over all modules and 20 in control
+logic. With the locked bench alone it caught 30 of 30 and 17 of 20 (two more were proved
+equivalent). Mutants 91 (the pseudo-LRU write of one set reaching the other 15 sets of its gate)
+and 93 (a layout miss loaded with kind 3) were caught by neither run of the locked bench, so the
+extra bench ``tests/bench/skr_order_tb.sv`` was written from the specification. It checks the
+victim order over sets that share a gate and the kind of every miss. On scratch copies of the RTL
+with each mutant, it failed at its first check::
+
+   BENCH FAIL at 928.379 ns: set A after its fifth fill, lookup of key a5c30035: miss 00a5c30035
+   for key a5c30035 (set 35 ways a5c30035 a5c30235 a5c30435 a5c30335, victim way 3), which the
+   model holds
+   BENCH FAIL at 317.190 ns: miss c100024601 has kind 3 and identifier 00024601, a layout, whose
+   misses have kind 1
+
+Mutant 102 (the SETUP arm of a lane's moved offer never taken) is in RTL that release 1.1 did not
+change, and no test catches it.
+
+Clock tree
+----------
+
+The first tree of p19 (``cts.tcl`` of ``8f606ee``) put every gate's clock pin among the sinks of
+the ungated tree, and the tree builder's own latency balance (35 delay buffers) left the gated
+groups between 80 ps early and 40 ps late at SS against the ungated registers' mean of 433 ps.
+Hold repair then stopped at its buffer limit::
+
+   [INFO RSZ-0046] Found 6166 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8226 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+A trial on that tree showed the cause and the fix. A chain of BUFx4 ahead of each early gate's
+clock pin (``flow/gate_balance.tcl``, 104 buffers in two rounds) brought every early group to
+within 5.6 ps of the ungated mean. Worst hold after the tree went from -95.6 to -72.1 ps, with
+3,759 endpoints failing hold, and worst setup from -284.7 to -236.8 ps. Release 1.0's tree had
+2,730 hold misses at the same point. The CSR counters and a few
+small groups stay up to 39.5 ps late, because a chain can only delay a gate. The flow now runs the
+gate balance after the tree and allows hold buffers up to 10% of the cells.

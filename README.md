@@ -96,6 +96,8 @@ four-state reset of the placed netlist.
 | `make signoff` | both revisions from a clean checkout to GDS, the own checks, then every check of `signoff` |
 | `make handoff` | GDS, abstract, netlist, SPEF, SDC of each mode and Liberty for SS and FF, for both revisions |
 | `make model` | Murphi protocol models (Debian package `rumur`; outside CI) |
+| `make enable-duty` | load share of every register group and edge rate of every clock net on the workload run |
+| `make flow-gates GATES_STAGE=cts` | each clock gate's flops, their spread, the gate's place and its enable slack |
 
 `build/` is scratch; every result rebuilds from the committed files. Flow runs pin their thread
 count (`THREADS`), since the placer and router give the same result only at the same count.
