@@ -74,6 +74,27 @@ proc walk {insts} {
   return $order
 }
 
+# Flops behind one clock gate follow each other in a chain, in the order of the walk, and the
+# gates' groups follow in the order in which the walk first meets them. In p19's first tree, 2,675
+# of the 3,759 hold misses were shifts from one gated subtree into another.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match ICG* [[[$pin getInst] getMaster] getName]]} {
+      return [[$pin getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc group_walk {insts} {
+  set groups [dict create]
+  foreach inst [walk $insts] { dict lappend groups [clock_group $inst] $inst }
+  set order {}
+  dict for {group members} $groups { lappend order {*}$members }
+  return $order
+}
+
 proc scan_flops {clock} {
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
@@ -174,9 +195,9 @@ set total [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  stitch $chain [walk [lrange $core_flops $first $last]]
+  stitch $chain [group_walk [lrange $core_flops $first $last]]
 }
-stitch $cfg_chain [walk $config_flops]
+stitch $cfg_chain [group_walk $config_flops]
 
 # The freed tie cells of the scan outputs would float, so they go.
 foreach inst [[ord::get_db_block] getInsts] {
