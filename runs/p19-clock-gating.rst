@@ -77,7 +77,37 @@ Hold repair then stopped at its buffer limit::
 A trial on that tree showed the cause and the fix. A chain of BUFx4 ahead of each early gate's
 clock pin (``flow/gate_balance.tcl``, 104 buffers in two rounds) brought every early group to
 within 5.6 ps of the ungated mean. Worst hold after the tree went from -95.6 to -72.1 ps, with
-3,759 endpoints failing hold, and worst setup from -284.7 to -236.8 ps. Release 1.0's tree had
-2,730 hold misses at the same point. The CSR counters and a few
+3,759 endpoints failing hold, and worst setup from -284.7 to -236.8 ps. The CSR counters and a few
 small groups stay up to 39.5 ps late, because a chain can only delay a gate. The flow now runs the
 gate balance after the tree and allows hold buffers up to 10% of the cells.
+
+Of the 3,759 hold misses left on the balanced trial tree, 2,675 were on scan inputs: the chains
+were stitched by location alone, so neighbours in a chain often sat under different gates. The
+stitching now keeps the flops of one gate together (``a27b8cb``), and hold repair needed
+4,691 buffers, against 3,686 in p15. Scan shift, its fault case and the four-state reset pass
+on the placed netlist with the new chains.
+
+==========================  ============  ============
+figure after the tree       p15           p19
+stage                       repair        repair
+==========================  ============  ============
+setup, SS and FF            +1.9 ps       -19.6 ps (9 endpoints, TNS -30 ps)
+hold                        +9.9 ps       +8.3 ps
+hold endpoints repaired     2,730         2,285
+hold buffers                3,686         4,691
+cell area                   25,287 um2    25,055 um2
+clk insertion, SS           335.0 ps      412.6 ps
+flops behind gates          1,982         8,466 of 12,055
+synthesis cells             85,880        83,419 (before the review's fixes)
+==========================  ============  ============
+
+The ungated clk tree has 3,502 sinks and 176 leaf buffers (p15: 10,020 and 500). The insertion
+delay is longer, because the tree builder delays the ungated tree towards its latest gated groups.
+
+Not done yet
+------------
+
+This session ended at the global route of p19. The detailed route, the repair on the routed
+database, the sign-off runs of both revisions, the power figure and the hand-off views were not
+run, so no figure of release 1.1 comes from sign-off. The power estimate of the plan (about 5 to
+7 mW saved) rests on the measured open shares and p15's per-flop power and is not a result.

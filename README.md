@@ -21,6 +21,15 @@ The specification is in `doc/`: `spec.rst` (function, formats, pipeline, units),
 
 ## Status
 
+Release 1.1 (clock gating for power) is in progress and not signed off. The RTL gates 8,466 of
+the 12,055 flops behind 80 clock gates, with the function and the bench figures unchanged, and
+the bench, coverage and mutants pass (30 of 30, 17 of 20 with the locked bench). Run p19 reached
+the clock tree and its repair with setup at -19.6 ps on 9 endpoints and hold at +8.3 ps; its
+detailed route, the routed repair, both revisions' sign-off and the power figure have not run
+(`runs/p19-clock-gating.rst`). The standard-cell power goal (`cell_power_mw`, at most 19.7 mW)
+stands in both configurations and has not been measured. The figures below are those of
+release 1.0.
+
 Both revisions are signed off. Run p15 made them from a clean checkout of `2664253` with an empty
 build folder, by one `make signoff THREADS=12 SIGNOFF_ARGS=--record`
 (`runs/p15-clean-checkout.rst`):
@@ -148,6 +157,14 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 - Not reached by any test: the PTC's blocked invalidation, an invalidation clear waiting behind a
   fill, a full miss skid buffer, the test-mode bypass of the reset synchronisers and the lane state
   machine's default case.
+- Mutant 102 (the SETUP arm of a lane's moved offer never taken) survives both benches; it is
+  in RTL that release 1.1 did not change. Mutants 91 and 93 survive the locked bench. The extra
+  bench `tests/bench/skr_order_tb.sv` catches them on scratch copies with the fault in every copy
+  of the statement, but not as the mutation run draws them, in one copy of a generate loop.
+- The CSR counter gates and a few small groups are clocked up to 40 ps after the ungated
+  registers, since the gate balance can only delay a gate.
+- Every timing corner uses the platform's one set of RC values, so no corner covers a wire RC
+  spread (physical design notes).
 - The protocol models leave out translation misses, level-2 lookups and a third request slot, and
   drain misses in index order (`doc/protocol.rst`).
 
