@@ -59,6 +59,15 @@ with each mutant, it failed at its first check::
    BENCH FAIL at 317.190 ns: miss c100024601 has kind 3 and identifier 00024601, a layout, whose
    misses have kind 1
 
+The mutation run faults one unrolled copy of a statement, so the first version of the extra
+bench, whose scratch copies faulted every copy, still let both through. The bench now fills and
+checks all 256 sets over ten passes of victim patterns, and makes a layout miss take a new tag
+at every index. Both runs pass on the RTL (0.97 s and 0.12 s) and fail on 20 scratch copies with
+one faulted copy each (pair, lower and upper bits of several sets and groups, and tag indices 0, 5,
+10 and 15). The mutation run was not repeated with it. While holding 15 key misses, the bench saw
+no layout miss sent for the last free tag within 400 cycles; whether the credit rule of the
+specification allows that was not looked into.
+
 Mutant 102 (the SETUP arm of a lane's moved offer never taken) is in RTL that release 1.1 did not
 change, and no test catches it.
 

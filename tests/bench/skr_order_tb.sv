@@ -5,6 +5,8 @@ module skr_order_tb;
   localparam int FILL_DELAY   = 4;
   localparam int QUIET_CYCLES = 24;
   localparam int PHASE_LIMIT  = 3000;
+  localparam int SWEEP_LIMIT  = 12000;
+  localparam int SWEEP_PASSES = 10;
   localparam int ROUNDS       = 14;
 
   // CLOCKS AND RESETS
@@ -309,6 +311,7 @@ module skr_order_tb;
   logic [159:0] fill_queue [$];
   int           fill_due   [$];
   bit           fill_taken;
+  bit           fills_held;
   bit           tag_busy   [16];
   logic [39:0]  miss_log   [$];
   int           cycle;
@@ -393,7 +396,7 @@ module skr_order_tb;
       fill_valid = 1'b0;
       fill_taken = 1'b0;
     end
-    if (!fill_valid && fill_queue.size() > 0 && fill_due[0] <= cycle) begin
+    if (!fill_valid && !fills_held && fill_queue.size() > 0 && fill_due[0] <= cycle) begin
       fill_data  = fill_queue.pop_front();
       void'(fill_due.pop_front());
       fill_valid = 1'b1;
@@ -423,7 +426,7 @@ module skr_order_tb;
   endfunction
 
   // Each expected miss must be sent exactly once, and no other miss.
-  task automatic end_phase(input string name);
+  task automatic end_phase(input string name, input int limit = PHASE_LIMIT);
     int  quiet;
     int  waited;
     int  seen;
@@ -436,9 +439,9 @@ module skr_order_tb;
       step(1);
       quiet = busy() ? 0 : quiet + 1;
       waited++;
-      if (waited > PHASE_LIMIT) begin
+      if (waited > limit) begin
         bench_error($sformatf("%s: not finished after %0d cycles, %0d pairs open, %0d fills queued",
-                              name, PHASE_LIMIT, pairs_open, fill_queue.size()));
+                              name, limit, pairs_open, fill_queue.size()));
         return;
       end
     end
@@ -514,11 +517,92 @@ module skr_order_tb;
       if (kcc_way(set_key(set_b, number)) >= 0) touch(set_b, number, "set B after set A");
   endtask
 
+  // SET SWEEP
+  // Each pass shapes the victim of all 256 sets, then fills a new key into the sets of every group
+  // one position at a time. A set whose bits also took the fill of the set before it would then
+  // evict a different key. A set whose bits followed other sets from its first fill holds its keys
+  // in swapped ways, and is caught only when the set before it had the other victim, so some
+  // passes give alternate positions the same victim and others alternate it.
+  function automatic logic [31:0] sweep_key(input logic [7:0] set, input int number);
+    logic [31:0] key;
+    key = {16'h6B2D, 8'(number), set};
+    if (!key_context.exists(key))
+      key_context[key] = direct_context(32'h0000_7000, 17'(8 * number + 1));
+    return key;
+  endfunction
+
+  // One call site of send keeps the compiled bench small.
+  task automatic run_phase(input logic [31:0] keys [$], input string name);
+    begin_phase();
+    foreach (keys[position]) send(keys[position], 64'd16, 16'd64);
+    end_phase(name, SWEEP_LIMIT);
+  endtask
+
+  task automatic sweep_first_fills();
+    logic [31:0] keys [$];
+    for (int number = 0; number < 4; number++) begin
+      keys.delete();
+      for (int set = 0; set < 256; set++) keys.push_back(sweep_key(8'(set), number));
+      run_phase(keys, $sformatf("sweep, fill %0d of every set", number + 1));
+    end
+  endtask
+
+  // The first hit sets the bit of the victim's pair, the second points the pair bit at it. Keys of
+  // one set are always sent 256 apart, because a hit that finds no lane free is repeated later
+  // and close lookups of one set may reach the bits in either order.
+  task automatic sweep_pass(input int pass, input int even_victim, input int odd_victim,
+                            input bit descending);
+    logic [31:0] keys    [$];
+    logic [31:0] evicted [$];
+    int          victim  [256];
+    int          set;
+    string       name;
+
+    name = $sformatf("sweep pass %0d (victim ways %0d and %0d, sets of a group %s)", pass,
+                     even_victim, odd_victim, descending ? "from 15 down" : "from 0 up");
+    for (set = 0; set < 256; set++)
+      victim[set] = ((descending ? 15 - set % 16 : set % 16) % 2) ? odd_victim : even_victim;
+
+    // Steps 1 to 16 fill one position each. Misses leave in the rotating order of their tags, so
+    // fills of one group sent in one phase could reach the cache in either order.
+    for (int step = 0; step < 19; step++) begin
+      keys.delete();
+      if (step == 0) begin
+        for (set = 0; set < 256; set++) keys.push_back(kcc_key[set][victim[set] ^ 1]);
+        for (set = 0; set < 256; set++)
+          keys.push_back(kcc_key[set][(victim[set] < 2 ? 2 : 0) + set % 2]);
+      end else if (step <= 16) begin
+        for (int group = 0; group < 16; group++) begin
+          set = 16 * group + (descending ? 16 - step : step - 1);
+          evicted.push_back(kcc_key[set][kcc_victim(8'(set))]);
+          keys.push_back(sweep_key(8'(set), 4 + pass));
+        end
+      end else if (step == 17) begin
+        for (int way = 0; way < 4; way++)
+          for (set = 0; set < 256; set++) keys.push_back(kcc_key[set][way]);
+      end else begin
+        keys = evicted;
+      end
+      run_phase(keys, $sformatf("%s, %s", name, step == 0 ? "hits" : step <= 16 ?
+                                $sformatf("new keys at position %0d", step - 1) :
+                                step == 17 ? "survivors" : "evicted keys"));
+    end
+  endtask
+
+  // victims of even and odd positions
+  int sweep_victims [SWEEP_PASSES][2] = '{'{1, 1}, '{0, 0}, '{3, 3}, '{2, 2}, '{0, 1}, '{1, 0},
+                                          '{2, 3}, '{3, 2}, '{1, 3}, '{2, 0}};
+
   task automatic test_victim_order();
     frame_of[32'h0000_7000] = 40'h00_0012_3450;
     check_pair_of_sets(8'h35, 8'h3A, '{3, 0}, '{0, 1, 2}, '{2, 0});
     check_pair_of_sets(8'hC4, 8'hC9, '{2, 1}, '{0, 1, 2, 3, 4}, '{});
     check_pair_of_sets(8'h70, 8'h7F, '{1, 3, 2}, '{0, 1, 2, 3}, '{3, 1, 0});
+
+    // The first set of a group in a pass follows no new key, so each pattern runs in both orders.
+    sweep_first_fills();
+    for (int pass = 0; pass < SWEEP_PASSES; pass++)
+      sweep_pass(pass, sweep_victims[pass][0], sweep_victims[pass][1], pass % 2 == 1);
   endtask
 
   // LAYOUT MISSES
@@ -529,7 +613,7 @@ module skr_order_tb;
     logic [31:0] key;
     logic [31:0] page_list;
     key_count++;
-    key       = {16'h5A17, 8'(key_count), 8'(key_count)};
+    key       = {16'h5A17 + 16'(key_count / 256), 8'(key_count), 8'(key_count)};
     page_list = 32'h0300_0000 + 32'(key_count << 2);
     key_context[key]    = direct_context(page_list, 17'((key_count * 3) % 200));
     frame_of[page_list] = 40'h00_0010_0000 + 40'(key_count * 32'h111);
@@ -541,7 +625,7 @@ module skr_order_tb;
                                                     input logic [31:0] guard_key);
     logic [31:0] key;
     key_count++;
-    key = {16'h5A17, 8'(key_count), 8'(key_count)};
+    key = {16'h5A17 + 16'(key_count / 256), 8'(key_count), 8'(key_count)};
     key_context[key] = signature_context(layout, data_key, guard_key);
     return key;
   endfunction
@@ -622,14 +706,93 @@ module skr_order_tb;
     end
   endtask
 
+  // A direct key on a page already translated, so its request misses on the key alone.
+  function automatic logic [31:0] new_key_on_page(input logic [31:0] page_list);
+    logic [31:0] key;
+    key_count++;
+    key = {16'h5A17 + 16'(key_count / 256), 8'(key_count), 8'(key_count)};
+    key_context[key] = direct_context(page_list, 17'd0);
+    return key;
+  endfunction
+
+  task automatic wait_for_misses(input int count, input string name);
+    int waited;
+    waited = 0;
+    while (miss_log.size() < phase_start + count) begin
+      step(1);
+      waited++;
+      if (waited > 400) begin
+        bench_error($sformatf("%s: %0d of %0d misses sent after %0d cycles", name,
+                              miss_log.size() - phase_start, count, waited));
+        return;
+      end
+    end
+  endtask
+
+  // Fills of the earlier key misses are held back, so the layout miss takes the free tag of
+  // lowest index. With 15 misses held no further miss is sent, so index 15 is reached by evicting
+  // the data key as well. Its miss comes in the same cycle as the layout miss and takes index 14.
+  task automatic layout_tag_round(input int index);
+    logic [31:0] data_key;
+    logic [31:0] layout;
+    logic [31:0] outer_key;
+    logic [31:0] rival_key;
+    logic [31:0] keys [$];
+    bit          data_evicted;
+    int          held;
+    int          position;
+    string       name;
+
+    data_evicted = index == 15;
+    held         = data_evicted ? 14 : index;
+    name = $sformatf("layout miss at index %0d behind %0d held key misses", index, held);
+    layout_count++;
+    data_key  = new_direct_key();
+    layout    = new_layout(23'h000321, 9'(layout_count), index[0], 1'b0);
+    outer_key = new_signature_key(layout, data_key, 32'h0);
+    rival_key = new_signature_key(new_layout(23'h000654, 9'(layout_count), index[1], 1'b0),
+                                  data_key, 32'h0);
+
+    // warm, then lose the layout
+    keys = '{outer_key, rival_key};
+    if (data_evicted)
+      for (int number = 0; number < 4; number++) begin
+        keys.push_back({16'h5A27, 8'(number), data_key[7:0]});
+        key_context[keys[$]] = key_context[data_key];
+      end
+    foreach (keys[number]) begin
+      begin_phase();
+      send(keys[number], 64'd0, 16'd64);
+      end_phase($sformatf("%s, warming request %0d", name, number));
+    end
+
+    // held misses, then the layout miss
+    begin_phase();
+    fills_held = 1'b1;
+    for (int number = 0; number < held; number++)
+      send(new_key_on_page(key_context[data_key][120:89]), 64'd0, 16'd16);
+    wait_for_misses(held, name);
+    send(outer_key, 64'd0, 16'd64);
+    wait_for_misses(data_evicted ? held + 2 : held + 1, name);
+    position = phase_start;
+    while (position < miss_log.size() - 1 && miss_log[position][31:0] != layout) position++;
+    if (miss_log[position][39:38] != KIND_LAYOUT || miss_log[position][35:32] != 4'(index) ||
+        miss_log[position][31:0] != layout)
+      bench_error($sformatf("%s: miss %h, expected kind %0d, index %0d and identifier %h", name,
+                            miss_log[position], KIND_LAYOUT, index, layout));
+    fills_held = 1'b0;
+    end_phase(name);
+  endtask
+
   task automatic test_layout_misses();
     for (int round = 0; round < ROUNDS; round++) layout_round(round);
+    for (int index = 0; index < 16; index++) layout_tag_round(index);
   endtask
 
   // WATCHDOG
   initial begin
     int watchdog_cycles;
-    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 60000;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 150000;
     repeat (watchdog_cycles) @(posedge clk);
     $display("BENCH FAIL watchdog: still running after %0d cycles", watchdog_cycles);
     $finish;
@@ -663,6 +826,7 @@ module skr_order_tb;
     scan_in       = '0;
     request_taken = 1'b0;
     fill_taken    = 1'b0;
+    fills_held    = 1'b0;
     tag_counter   = '0;
     pairs_open    = 0;
     pairs_seen    = 0;

@@ -159,8 +159,9 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
   machine's default case.
 - Mutant 102 (the SETUP arm of a lane's moved offer never taken) survives both benches; it is
   in RTL that release 1.1 did not change. Mutants 91 and 93 survive the locked bench. The extra
-  bench `tests/bench/skr_order_tb.sv` catches them on scratch copies with the fault in every copy
-  of the statement, but not as the mutation run draws them, in one copy of a generate loop.
+  bench `tests/bench/skr_order_tb.sv` now sweeps all 256 sets and every tag index, and fails on
+  20 scratch copies with the fault in one copy of the statement, as the mutation run draws it.
+  The mutation run itself has not been repeated with this bench.
 - The CSR counter gates and a few small groups are clocked up to 40 ps after the ungated
   registers, since the gate balance can only delay a gate.
 - Every timing corner uses the platform's one set of RC values, so no corner covers a wire RC
