@@ -64,9 +64,19 @@ bench, whose scratch copies faulted every copy, still let both through. The benc
 checks all 256 sets over ten passes of victim patterns, and makes a layout miss take a new tag
 at every index. Both runs pass on the RTL (0.97 s and 0.12 s) and fail on 20 scratch copies with
 one faulted copy each (pair, lower and upper bits of several sets and groups, and tag indices 0, 5,
-10 and 15). The mutation run was not repeated with it. While holding 15 key misses, the bench saw
-no layout miss sent for the last free tag within 400 cycles; whether the credit rule of the
-specification allows that was not looked into.
+10 and 15). Sign-off's mutation run on ``f8c5ca3``, with the extra bench beside the locked one,
+then caught 30 of 30 and 19 of 20 in control; mutant 102 alone survived::
+
+   PASS  mutants      2 of 2 items passed, 1024 s
+           note: control: 85.0% by the design's own bench alone, which is what binds at a release
+           note: survivor 102 (control): rtl/skr_lane.sv:518: the arm 'SETUP: begin' is never taken
+
+While holding 15 key misses, the bench saw no layout miss sent for the last free tag within 400
+cycles. That is the credit rule of the protocol models document (Protocol models, Decisions). A
+first lookup is issued only when the free tags exceed what the lookups in flight can claim, and it
+counts two, since a hit at W1 issues the next key lookup and the layout lookup together. With one
+tag free no first lookup is issued (design review DR-20), so the bench reaches index 15 with a
+request that misses on its key and on its layout together.
 
 Mutant 102 (the SETUP arm of a lane's moved offer never taken) is in RTL that release 1.1 did not
 change, and no test catches it.

@@ -23,7 +23,8 @@ The specification is in `doc/`: `spec.rst` (function, formats, pipeline, units),
 
 Release 1.1 (clock gating for power) is in progress and not signed off. The RTL gates 8,466 of
 the 12,055 flops behind 80 clock gates, with the function and the bench figures unchanged, and
-the bench, coverage and mutants pass (30 of 30, 17 of 20 with the locked bench). Run p19 reached
+the bench, coverage and mutants pass (30 of 30, 19 of 20 with the extra bench, 17 of 20 with
+the locked bench alone). Run p19 reached
 the clock tree and its repair with setup at -19.6 ps on 9 endpoints and hold at +8.3 ps; its
 detailed route, the routed repair, both revisions' sign-off and the power figure have not run
 (`runs/p19-clock-gating.rst`). The standard-cell power goal (`cell_power_mw`, at most 19.7 mW)
@@ -158,10 +159,9 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
   fill, a full miss skid buffer, the test-mode bypass of the reset synchronisers and the lane state
   machine's default case.
 - Mutant 102 (the SETUP arm of a lane's moved offer never taken) survives both benches; it is
-  in RTL that release 1.1 did not change. Mutants 91 and 93 survive the locked bench. The extra
-  bench `tests/bench/skr_order_tb.sv` now sweeps all 256 sets and every tag index, and fails on
-  20 scratch copies with the fault in one copy of the statement, as the mutation run draws it.
-  The mutation run itself has not been repeated with this bench.
+  in RTL that release 1.1 did not change. Mutants 91 and 93 survive the locked bench and are
+  caught by the extra bench `tests/bench/skr_order_tb.sv`: with it, sign-off's mutation run on
+  `f8c5ca3` catches 30 of 30 and 19 of 20 in control (17 of 20 by the locked bench alone).
 - The CSR counter gates and a few small groups are clocked up to 40 ps after the ungated
   registers, since the gate balance can only delay a gate.
 - Every timing corner uses the platform's one set of RC values, so no corner covers a wire RC
