@@ -79,7 +79,18 @@ tag free no first lookup is issued (design review DR-20), so the bench reaches i
 request that misses on its key and on its layout together.
 
 Mutant 102 (the SETUP arm of a lane's moved offer never taken) is in RTL that release 1.1 did not
-change, and no test catches it.
+change. It only clears ``offer_moved`` in SETUP, and remap reads ``offer_moved`` only for a lane
+that it picked, while a lane in SETUP never offers and so is never picked. A miter of the lane
+against the mutant, with remap's two rules as assumptions (a pick needs an offer, a take needs a
+pick), is proved by ``tests/formal/lane_offer.py``. Without the first rule the proof fails, and a
+cover shows the two offers differ::
+
+   LANE OFFER reach: PASS (expected PASS) ok
+   LANE OFFER control: FAIL (expected FAIL) ok
+   LANE OFFER prove: PASS (expected PASS) ok        (abc pdr, 1,157 s)
+
+Sign-off's own proof of this mutant did not finish within its time limit on the whole design, so
+the mutation run still lists it as a survivor.
 
 Clock tree
 ----------

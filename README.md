@@ -106,6 +106,7 @@ four-state reset of the placed netlist.
 | `make signoff` | both revisions from a clean checkout to GDS, the own checks, then every check of `signoff` |
 | `make handoff` | GDS, abstract, netlist, SPEF, SDC of each mode and Liberty for SS and FF, for both revisions |
 | `make model` | Murphi protocol models (Debian package `rumur`; outside CI) |
+| `python3 tests/formal/lane_offer.py` | proof that mutant 102 cannot change the lane's outputs as remap reads them (SymbiYosys; outside CI) |
 | `make enable-duty` | load share of every register group and edge rate of every clock net on the workload run |
 | `make flow-gates GATES_STAGE=cts` | each clock gate's flops, their spread, the gate's place and its enable slack |
 
@@ -158,8 +159,11 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 - Not reached by any test: the PTC's blocked invalidation, an invalidation clear waiting behind a
   fill, a full miss skid buffer, the test-mode bypass of the reset synchronisers and the lane state
   machine's default case.
-- Mutant 102 (the SETUP arm of a lane's moved offer never taken) survives both benches; it is
-  in RTL that release 1.1 did not change. Mutants 91 and 93 survive the locked bench and are
+- Mutant 102 (the SETUP arm of a lane's moved offer never taken) survives both benches, and
+  no port-level test can catch it. `tests/formal/lane_offer.py` proves the lane and its mutant
+  equal at every output that remap reads, given remap's two rules that a pick needs an offer and
+  a take needs a pick, as remap's code states them (SymbiYosys, 19 minutes). Without the first rule the proof
+  fails, as it must. A lane in SETUP is never picked, so its moved offer is never read. Mutants 91 and 93 survive the locked bench and are
   caught by the extra bench `tests/bench/skr_order_tb.sv`: with it, sign-off's mutation run on
   `f8c5ca3` catches 30 of 30 and 19 of 20 in control (17 of 20 by the locked bench alone).
 - The CSR counter gates and a few small groups are clocked up to 40 ps after the ungated
