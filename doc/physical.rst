@@ -260,7 +260,9 @@ flow-route        drt.tcl                    detailed route on M2 to M7, antenna
 flow-eco          eco.tcl                    extraction (OpenRCX), setup and hold repair on
                                              the routed database, reroute of touched nets
 flow-repair       eco_repair.tcl             Vt swaps of like footprint on the extracted
-                                             routes, hold buffers with an incremental route
+                                             routes, stronger cells where the swaps leave
+                                             setup short, hold buffers, an incremental route
+                                             of the nets on changed cells
 flow-final        finish.tcl, gds.py         fillers on the repaired database, final
                                              database, DEF, netlists, GDS
 flow-groute       groute.tcl                 trial global route and timing on its wires

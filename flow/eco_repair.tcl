@@ -306,7 +306,7 @@ proc try_swap {cell target endpoint purpose} {
   set slvt_change [expr {([flavour $target] eq "SL") - ([flavour $from] eq "SL")}]
   if {$slvt_change > 0 && $slvt_cells + 1 > $slvt_limit * $logic_cells} { return 0 }
 
-  set slack_property [expr {$purpose eq "setup" ? "slack_max" : "slack_min"}]
+  set slack_property [expr {$purpose eq "hold" ? "slack_min" : "slack_max"}]
   set outputs [output_pins $cell]
   set pins [concat $outputs [driver_pins $cell]]
   set endpoint_before [get_property $endpoint $slack_property]
@@ -395,12 +395,110 @@ note [format "hold: %d swaps, worst hold now %.2f ps" $hold_swaps [expr {1e12 * 
 set figures_swapped [timing_figures]
 set flavours_swapped [count_flavours]
 report_figures swapped $figures_swapped
+set setup_left [endpoints_below max $setup_margin]
 set hold_left [endpoints_below min $hold_margin]
+set rework [expr {[llength $setup_left] > 0 || [llength $hold_left] > 0}]
 
-# Swaps change no wire, so the database after them stands in for the whole stage if the buffers
-# and their routes turn out worse.
-if {[llength $hold_left] > 0} {
+# Swaps change no wire, so the database after them stands in for the whole stage if the resized
+# cells, the buffers and their routes turn out worse.
+set touched_nets {}
+set buffers {}
+set resized {}
+set removed 0
+if {$rework} {
   write_db $out/repair_swapped.odb
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+  global_route -start_incremental
+}
+
+# SETUP BY SIZING
+# Endpoints that the swaps leave below the margin get a stronger cell of the same function and
+# flavour on their path, judged as a swap is. In run p19 the last 18 endpoints ran through one
+# trunk of SLVT cells already, from a register under the ungated tree to registers behind a lane
+# gate, whose clock paths share no buffer. A resized cell may be wider, so it is placed again
+# with the hold buffers, and every net on it is routed anew.
+proc drive_base {name} {
+  return [regsub {x[0-9p]+f?_ASAP7_75t_(L|R|SL)$} $name {}]
+}
+
+set drives [dict create]
+dict for {name master} $masters {
+  if {[is_dont_use $name]} continue
+  dict lappend drives "[drive_base $name] [flavour $name]" [list $name [$master getWidth]]
+}
+set stronger [dict create]
+dict for {group members} $drives {
+  foreach member $members {
+    lassign $member name width
+    set library_cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$library_cell eq ""} continue
+    set choices {}
+    foreach other $members {
+      lassign $other other_name other_width
+      if {$other_name eq $name || $other_width < $width} continue
+      set other_cell [lindex [get_lib_cells -quiet */$other_name] 0]
+      if {$other_cell eq "" || ![sta::equiv_cells $library_cell $other_cell]} continue
+      lappend choices $other
+    }
+    if {[llength $choices] > 0} {
+      dict set stronger $name [lrange [lmap choice [lsort -integer -index 1 $choices] { lindex $choice 0 }] 0 2]
+    }
+  }
+}
+
+proc resizable {inst} {
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} { return 0 }
+  if {![dict exists $::stronger [[$inst getMaster] getName]]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+proc repair_sizing {target} {
+  set kept 0
+  for {set round 1} {$round <= 5} {incr round} {
+    set ::tried [dict create]
+    set round_moves 0
+    foreach endpoint [endpoints_below max $target] {
+      while {[get_property $endpoint slack_max] < $target} {
+        set moved 0
+        foreach cell [path_cells $endpoint max] {
+          set inst [sta::sta_to_db_inst $cell]
+          if {![resizable $inst]} continue
+          foreach name [dict get $::stronger [[$inst getMaster] getName]] {
+            if {[try_swap $cell $name $endpoint size]} {
+              lappend ::resized [$inst getName]
+              set moved 1
+              break
+            }
+          }
+          if {$moved} break
+        }
+        if {!$moved} break
+        incr round_moves
+      }
+    }
+    puts "REPAIR sizing round $round: $round_moves cells"
+    incr kept $round_moves
+    if {$round_moves == 0} break
+  }
+  return $kept
+}
+
+if {[llength $setup_left] > 0} {
+  set size_moves [repair_sizing $setup_margin]
+  set resized [lsort -unique $resized]
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched_nets $net }
+    }
+  }
+  note [format "setup: %d cells resized, worst setup now %.2f ps" [llength $resized] [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
+  set hold_left [endpoints_below min $hold_margin]
 }
 
 # HOLD BUFFERS
@@ -409,13 +507,7 @@ if {[llength $hold_left] > 0} {
 # estimate here is short of the routed delay.
 set hold_buffer BUFx2_ASAP7_75t_R
 set max_hold_buffers 3                 ;# on one endpoint
-set touched_nets {}
-set buffers {}
-set removed 0
 if {[llength $hold_left] > 0} {
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-  global_route -start_incremental
   foreach endpoint $hold_left {
     set count 0
     while {$count < $max_hold_buffers && [get_property $endpoint slack_min] < $hold_margin} {
@@ -438,12 +530,13 @@ if {[llength $hold_left] > 0} {
 }
 
 # LEGALISE
-# Every cell but the new buffers is locked, so that nothing else moves.
+# Every cell but the new buffers and the resized cells is locked, so that nothing else moves.
 set outcome repaired
-if {[llength $buffers] > 0} {
+set placed_again [concat $buffers $resized]
+if {[llength $placed_again] > 0} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $buffers} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $placed_again} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -451,7 +544,7 @@ if {[llength $buffers] > 0} {
   set placed [expr {![catch {detailed_placement}]}]
   foreach inst $locked { $inst setPlacementStatus PLACED }
   if {!$placed} {
-    note "the hold buffers found no legal place, so they are left out"
+    note "the hold buffers or resized cells found no legal place, so they are left out"
     set outcome swapped
   }
 }
@@ -459,8 +552,8 @@ if {[llength $buffers] > 0} {
 # GLOBAL ROUTE OF THE TOUCHED NETS
 # The incremental global route also takes the wire off a net whose buffer was taken out again.
 set routed 0
-if {$outcome eq "repaired" && [llength $hold_left] > 0} {
-  if {[llength $buffers] > 0} {
+if {$outcome eq "repaired" && $rework} {
+  if {[llength $placed_again] > 0} {
     check_placement -verbose
     global_connect
   }
@@ -477,7 +570,7 @@ if {$outcome eq "repaired" && [llength $hold_left] > 0} {
 # Before the detailed route, wires and places must equal those read in, except for the wires
 # taken off the touched nets and the new buffers.
 if {$outcome eq "repaired"} {
-  set allowed [concat [lmap net $touched_nets { string cat "net " [$net getName] }] [lmap name $buffers { string cat "cell " $name }]]
+  set allowed [concat [lmap net $touched_nets { string cat "net " [$net getName] }] [lmap name $placed_again { string cat "cell " $name }]]
   set changes {}
   foreach key [layout_changes $layout_before] {
     if {$key ni $allowed} { lappend changes $key }
@@ -486,7 +579,7 @@ if {$outcome eq "repaired"} {
     puts "REPAIR layout changed outside the routing step: [lrange $changes 0 19]"
     error "[llength $changes] wires or cells changed outside the routing step"
   }
-  note "layout check: no wire or cell changed but the [llength $touched_nets] touched nets and [llength $buffers] buffers"
+  note "layout check: no wire or cell changed but the [llength $touched_nets] touched nets, [llength $buffers] buffers and [llength $resized] resized cells"
 }
 unset layout_before
 
@@ -570,10 +663,12 @@ if {$outcome eq "repaired"} {
 }
 
 if {$outcome eq "swapped"} {
-  note "the swaps alone are kept, without the hold buffers"
+  note "the swaps alone are kept, without the resized cells and the hold buffers"
   file copy -force $out/repair_swapped.odb $out/repair.odb
   file delete $out/repair.spef
   set figures_after $figures_swapped
+  set moves [lsearch -all -inline -not -index 3 $moves size]
+  set resized {}
   set buffers {}
   set touched_nets {}
   set rerouted 0
@@ -583,6 +678,7 @@ if {$outcome eq "swapped"} {
   file delete $out/repair.spef
   set figures_after $figures_before
   set moves {}
+  set resized {}
   set buffers {}
   set touched_nets {}
   set rerouted 0
@@ -592,7 +688,11 @@ if {$outcome eq "swapped"} {
 set swapped [dict create]
 foreach move $moves {
   lassign $move cell_name from to purpose
-  dict incr swapped "$purpose [regsub {_ASAP7_75t_\w+$} $from {}] [flavour $from] -> [flavour $to]"
+  if {$purpose eq "size"} {
+    dict incr swapped "size [regsub {_ASAP7_75t_\w+$} $from {}] -> [regsub {_ASAP7_75t_\w+$} $to {}] [flavour $to]"
+  } else {
+    dict incr swapped "$purpose [regsub {_ASAP7_75t_\w+$} $from {}] [flavour $from] -> [flavour $to]"
+  }
 }
 foreach key [lsort [dict keys $swapped]] { note [format "swapped %4d  %s" [dict get $swapped $key] $key] }
 if {$outcome ne "repaired"} { report_figures kept $figures_after }
@@ -600,7 +700,8 @@ set flavours_after [dict get [dict create input $flavours_before swapped $flavou
 note [format "cells: %d LVT, %d RVT, %d SLVT, SLVT %.2f%% (was %.2f%%, at most %.0f%%)" \
   [dict get $flavours_after L] [dict get $flavours_after R] [dict get $flavours_after SL] \
   [expr {100 * [flavour_share $flavours_after SL]}] [expr {100 * [flavour_share $flavours_before SL]}] [expr {100 * $slvt_limit}]]
-note "$outcome: [llength $moves] cells swapped, [llength $buffers] hold buffers ($removed taken out again for setup), [llength $touched_nets] nets touched, $rerouted nets rewired by the router"
+set size_count [llength [lsearch -all -index 3 $moves size]]
+note "$outcome: [expr {[llength $moves] - $size_count}] cells swapped, $size_count resizes on [llength $resized] cells, [llength $buffers] hold buffers ($removed taken out again for setup), [llength $touched_nets] nets touched, $rerouted nets rewired by the router"
 note "run time [expr {[clock seconds] - $start_time}] s"
 
 set handle [open $out/repair.rpt w]
