@@ -407,9 +407,6 @@ set resized {}
 set removed 0
 if {$rework} {
   write_db $out/repair_swapped.odb
-  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-  global_route -start_incremental
 }
 
 # SETUP BY SIZING
@@ -497,8 +494,31 @@ if {[llength $setup_left] > 0} {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched_nets $net }
     }
   }
-  note [format "setup: %d cells resized, worst setup now %.2f ps" [llength $resized] [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] max]}]]
+  report_figures sized [timing_figures]
   set hold_left [endpoints_below min $hold_margin]
+}
+
+# The incremental route starts after the sizing, because it would reroute every net of a cell
+# that was only tried. The kept sizes are taken back and made again under it.
+set final_masters [dict create]
+foreach name $resized {
+  set inst [$block findInst $name]
+  dict set final_masters $name [$inst getMaster]
+  foreach move $moves {
+    lassign $move cell_name from to purpose
+    if {$cell_name eq $name && $purpose eq "size"} {
+      $inst swapMaster [dict get $masters $from]
+      break
+    }
+  }
+}
+if {$rework} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+  global_route -start_incremental
+}
+dict for {name master} $final_masters {
+  [$block findInst $name] swapMaster $master
 }
 
 # HOLD BUFFERS
