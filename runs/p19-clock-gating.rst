@@ -134,6 +134,57 @@ synthesis cells             85,880        83,419 (before the review's fixes)
 The ungated clk tree has 3,502 sinks and 176 leaf buffers (p15: 10,020 and 500). The insertion
 delay is longer, because the tree builder delays the ungated tree towards its latest gated groups.
 
+Global and detailed route
+-------------------------
+
+The global route had no overflow (M2 44.6% and M3 46.7% used, 995,892 um of wire) and read setup
+at -43.95 ps with 465 failing endpoints and a TNS of -6.31 ns, against -34.3 ps and -2.86 ns in
+p13. Nearly all of them run inside the lanes or from a lane into remap, and the clock arrivals on
+the global routes show why. The ungated registers see the clock at 444.5 ps on average (413.7 to
+469.4 ps), and every gated group arrives later, up to 489.1 ps for the CSR identifier gate and
+484.8 ps for the replay buffer, because the gate balance only delays early gates. A late gated
+launch against an early ungated capture loses the difference, and their clock paths part at the
+root, so no reconvergence credit comes back. The detailed route was started on this database,
+since the routed repair of p13 had closed a similar gap with swaps.
+
+The detailed route took 8,379 s at 12 threads and ended clean in its fifth iteration::
+
+   [INFO DRT-0199]   Number of violations = 38077.
+   [INFO DRT-0199]   Number of violations = 7768.
+   [INFO DRT-0199]   Number of violations = 5915.
+   [INFO DRT-0199]   Number of violations = 251.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Routed repair
+-------------
+
+On the extracted routes setup was -42.12 ps on 347 endpoints. The Vt swaps brought it to
+-14.60 ps, and left 18 endpoints::
+
+   REPAIR before  slow  setup worst   -42.12 ps  TNS  -3508.28 ps  failing  347
+   REPAIR before  fast  hold  worst    -9.49 ps  TNS    -72.59 ps  failing   22
+   REPAIR setup round 1: 321 swaps
+   REPAIR hold: 67 swaps, worst hold now -2.63 ps
+   REPAIR swapped slow  setup worst   -14.60 ps  TNS   -172.47 ps  failing   18
+
+All 18 run from ``gen_lane[1].u_lane/state[3]`` to the ``fresh`` registers of the same lane,
+through a trunk of about 30 cells that were SLVT already. The launch register hangs on the
+ungated tree (420.2 ps) and the ``fresh`` registers behind the lane's walk gate, whose early
+arrival is 364.5 ps, with no reconvergence credit. A useful-skew delay on the ``fresh`` leaf was
+not taken, because the paths that those registers launch had only 16 ps left. The repair stage now
+gives the endpoints that the swaps leave short a stronger cell of the same function and flavour
+on their path, judged as a swap is, and places and routes the resized cells with the hold
+buffers. A first trial started the incremental route before the sizing, and the router then
+rerouted every net of a cell that was only tried; the stage's own layout check stopped it::
+
+   REPAIR sizing round 1: 11 cells
+   REPAIR sizing round 2: 0 cells
+   REPAIR layout changed outside the routing step: {net u_backend/guard_key\[103\]} ...
+
+The sizes are now found first, taken back, and made again once the incremental route has
+started.
+
 Not done yet
 ------------
 
