@@ -185,10 +185,59 @@ rerouted every net of a cell that was only tried; the stage's own layout check s
 The sizes are now found first, taken back, and made again once the incremental route has
 started.
 
+With the sizing, the stage kept 11 stronger cells, and its figures before the route were::
+
+   REPAIR sized   slow  setup worst  -528.17 ps  TNS   -626.31 ps  failing   13
+   REPAIR sized   fast  setup worst  -303.44 ps  TNS   -303.44 ps  failing    0
+
+The worst slacks there disagree with the failing counts (the fast corner reports no failing
+endpoint), and the same kind of figure, -538.43 ps, was printed after the setup swaps, while the
+figures taken a minute later read -14.60 ps. We did not find the cause. The route of the touched
+nets then did not finish. Its first attempt stopped on a pin without an access point
+(``u_seq/lane_inner_layout[129]$_DFFE_PP_/SE``, DRT-1231), as it had in the run before the
+sizing, and the second attempt spent 40 minutes on its first pass over the whole block and left
+628 violations, 590 a third of the way through the next pass. We stopped it, since the twelve
+passes allowed would not have ended within the session. In p13 the whole repair stage took
+392 s. The route of a repair on this database needs a look before the stage is run again.
+
+Power on the swapped database
+-----------------------------
+
+To get the power of the gated design, the finish stage was run in a scratch folder on the
+database that the repair writes after its swaps (``repair_swapped.odb``, no sizing and no hold
+buffers), and sign-off's power, slack and clocks checks were run on it with a scratch copy of the
+configuration that names that database. This is a probe, not a release candidate, and the power
+figures rest on the typical-only SRAM views, so they are estimates::
+
+   PASS  power        4 of 4 items passed, 890 s
+   FAIL  slack        31 of 36 items passed, 856 s
+           fail setup/func/SS: -0.014597 ns (at least 0), u_backend/gen_lane[1].u_lane/state[3]$_SDFFE_PN0P_/QN
+             to u_backend/gen_lane[1].u_lane/fresh[286]$_DFFE_PP_/D; 18 of 25274 endpoints miss
+           fail hold/func/SS: -0.006301 ns (at least 0), scan_in[3] to u_csr_core/inv_id[9]$_DFF_P_/SI
+           fail hold/func/FF: -0.002627 ns (at least 0), u_kcc/w_ctx[39]$_DFFE_PP_/QN to
+             u_seq/lane_inner_guard_key[137]$_DFFE_PP_/D; 3 of 25269 endpoints miss
+
+Setup and hold agree with the repair stage's own figures for this database (-14.60 ps on 18
+endpoints, -2.63 ps on 3 at FF); the hold buffers that the stage adds after the swaps are not in
+it. Split by ``scripts/enable_duty.py power`` from the check's table of instances:
+
+===============  ==========  =================
+group            p15 (1.0)   p19 probe (1.1)
+===============  ==========  =================
+flops            12.07 mW    6.20 mW
+clock tree       6.84 mW     4.61 mW
+clock gates      0.01 mW     0.04 mW
+other cells      5.77 mW     5.50 mW
+standard cells   24.70 mW    16.34 mW
+===============  ==========  =================
+
+The standard cells draw 16.34 mW, 34% below release 1.0 and within the goal of 19.7 mW. The
+clock tree has 1,556 cells against 920, but 871 of its buffers sit behind gates that are mostly
+closed.
+
 Not done yet
 ------------
 
-This session ended at the global route of p19. The detailed route, the repair on the routed
-database, the sign-off runs of both revisions, the power figure and the hand-off views were not
-run, so no figure of release 1.1 comes from sign-off. The power estimate of the plan (about 5 to
-7 mW saved) rests on the measured open shares and p15's per-flop power and is not a result.
+No database of p19 has passed the repair stage, so no figure of release 1.1 comes from a whole
+sign-off run, and neither the ECO revision (e04), the hand-off views nor the R2 check of the
+integration notes were run. The power figures above come from the probe and are not signed off.

@@ -24,12 +24,13 @@ The specification is in `doc/`: `spec.rst` (function, formats, pipeline, units),
 Release 1.1 (clock gating for power) is in progress and not signed off. The RTL gates 8,466 of
 the 12,055 flops behind 80 clock gates, with the function and the bench figures unchanged, and
 the bench, coverage and mutants pass (30 of 30, 19 of 20 with the extra bench, 17 of 20 with
-the locked bench alone). Run p19 reached
-the clock tree and its repair with setup at -19.6 ps on 9 endpoints and hold at +8.3 ps; its
-detailed route, the routed repair, both revisions' sign-off and the power figure have not run
-(`runs/p19-clock-gating.rst`). The standard-cell power goal (`cell_power_mw`, at most 19.7 mW)
-stands in both configurations and has not been measured. The figures below are those of
-release 1.0.
+the locked bench alone). Run p19 is routed clean, and the Vt swaps of the routed repair leave
+setup at -14.6 ps on 18 endpoints in lane 1. The repair's sizing step and its incremental route
+did not finish, so no database of p19 has reached sign-off (`runs/p19-clock-gating.rst`). On a
+probe of the swapped database, sign-off's power check gives 16.3 mW for the standard cells
+against 24.7 mW at release 1.0 and the goal of 19.7 mW (`cell_power_mw`); that figure is an
+estimate and is not signed off. The ECO revision, the hand-off views and the R2 check of the
+integration notes have not been run for 1.1. The figures below are those of release 1.0.
 
 Both revisions are signed off. Run p15 made them from a clean checkout of `2664253` with an empty
 build folder, by one `make signoff THREADS=12 SIGNOFF_ARGS=--record`
@@ -159,15 +160,21 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 - Not reached by any test: the PTC's blocked invalidation, an invalidation clear waiting behind a
   fill, a full miss skid buffer, the test-mode bypass of the reset synchronisers and the lane state
   machine's default case.
-- Mutant 102 (the SETUP arm of a lane's moved offer never taken) survives both benches, and
-  no port-level test can catch it. `tests/formal/lane_offer.py` proves the lane and its mutant
-  equal at every output that remap reads, given remap's two rules that a pick needs an offer and
-  a take needs a pick, as remap's code states them (SymbiYosys, 19 minutes). Without the first rule the proof
-  fails, as it must. A lane in SETUP is never picked, so its moved offer is never read. Mutants 91 and 93 survive the locked bench and are
-  caught by the extra bench `tests/bench/skr_order_tb.sv`: with it, sign-off's mutation run on
-  `f8c5ca3` catches 30 of 30 and 19 of 20 in control (17 of 20 by the locked bench alone).
-- The CSR counter gates and a few small groups are clocked up to 40 ps after the ungated
-  registers, since the gate balance can only delay a gate.
+- Mutant 102 (the SETUP arm of a lane's moved offer never taken) survives both benches, and no
+  port-level test can catch it. `tests/formal/lane_offer.py` proves the lane and its mutant equal
+  at every output that remap reads, given remap's two rules that a pick needs an offer and a take
+  needs a pick, as remap's code states them (SymbiYosys, 19 minutes). Without the first rule the
+  proof fails, as it must. A lane in SETUP is never picked, so its moved offer is never read.
+  Mutants 91 and 93 survive the locked bench and are caught by the extra bench
+  `tests/bench/skr_order_tb.sv`: with it, sign-off's mutation run on `f8c5ca3` catches 30 of 30 and
+  19 of 20 in control (17 of 20 by the locked bench alone).
+- Gated groups are clocked up to 45 ps after the ungated registers' mean on p19's global routes
+  (the CSR gates, the replay buffer and the fill word), since the gate balance can only delay a
+  gate, and gated and ungated clock paths part at the root, so the 5% derates get no
+  reconvergence credit between them. This is the cause of p19's last setup misses.
+- The routed repair's incremental route on p19 stops on a pin without an access point and then
+  takes over 40 minutes a pass; it did not finish. The sizing step's worst-slack figures
+  disagree with its failing-endpoint counts, for a reason not found.
 - Every timing corner uses the platform's one set of RC values, so no corner covers a wire RC
   spread (physical design notes).
 - The protocol models leave out translation misses, level-2 lookups and a third request slot, and
