@@ -81,6 +81,12 @@ min = 500
 figure = "bench_pairs_per_kcycle"
 min = 1000
 
+# One signature request every three cycles with a separate guard key, all hits, single-block
+# requests, measured on requests whose data and guard translations fall in one PTC bank.
+[[goal]]
+figure = "bench_sep_requests_per_kcycle"
+min = 333
+
 [[goal]]
 figure = "bench_max_first_pair_latency_cycles"
 max = 12
