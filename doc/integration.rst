@@ -134,8 +134,8 @@ Miss and fill contract
   index, in any order and after any delay.
 * A fill for a miss sent before a core reset is still expected, and is dropped and counted.
 * ``fill_ready`` is high except during reset and the sweep, so fills are never held up by traffic.
-* At most 16 misses are outstanding. Misses waiting to be sent leave in rotating tag order, so no
-  tag waits behind others that are reused.
+* At most 16 misses are outstanding. Misses are queued for the port in rotating tag order, so no
+  tag waits without bound behind others that are reused.
 
 Scan
 ----

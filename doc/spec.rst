@@ -401,12 +401,13 @@ allocated. A tag is free, send-pending, outstanding or orphaned.
   identifier. If one exists it waits on that tag, so one miss is sent for each missing item however
   many requests wait on it. Otherwise it allocates the free tag of lowest index, which becomes
   send-pending. Misses raised in one cycle take free tags in the order key, layout, translation.
-* The miss port drains send-pending tags in rotating order: the next miss sent is that of the
-  first send-pending tag above the index sent last, wrapping round to index 0, so no tag waits
-  behind others that are freed and allocated again. One tag is drained in every cycle in which
-  the miss output register and its skid buffer have room, which they always have while each miss
-  is accepted as soon as it is offered. Each send-pending tag becomes
-  outstanding once its miss is accepted at the port (``miss_valid && miss_ready``). A low ``miss_ready`` delays misses but never stalls a fill.
+* Send-pending tags move into the miss output register and its two-entry skid buffer in rotating
+  order. The next tag moved is the first send-pending tag above the index moved last, wrapping
+  round to index 0. Misses leave in the order they were moved, so no tag waits without bound
+  behind others that are freed and allocated again. One tag is moved in every cycle in which the
+  register and the buffer have room, which they always have while each miss is accepted as soon as
+  it is offered. Each send-pending tag becomes outstanding once its miss is accepted at the port
+  (``miss_valid && miss_ready``). A low ``miss_ready`` delays misses but never stalls a fill.
 * A fill whose tag index is outstanding, with the current epoch and the tag's kind, is taken. With
   success status its payload is written into the cache (or, for a translation, the PTC), forwarded
   to every lane waiting on the tag, and every slot parked on the tag is woken. With an error status
