@@ -101,8 +101,8 @@ ports                                              clock      base          ECO 
 ``csr_*``                                          cfg_clk    1,110 ps      1,110 ps
 =================================================  =========  ============  =================
 
-In the ECO revision the DMA engine has no input retiming stage, so the pair outputs may take up to
-611 ps of the cycle inside the block, and the engine samples them directly.
+In the ECO revision the DMA engine samples the pair outputs without a retiming stage, so it takes
+611 ps of the cycle and leaves the block 500 ps.
 
 ``fill_valid`` and ``req_valid`` also drive the enables of the clock gates of their port words.
 Those gates are clocked ahead of the port registers, so each of the two inputs is also timed to a
