@@ -51,9 +51,9 @@ Addresses are byte addresses on the AXI4-Lite port. Bits 1:0 of the address are 
 marked core-side live in the ``clk`` domain. An access to one of them while the core is in reset or
 sweeping gets SLVERR, and a read then returns 0.
 
-=======  ===================  ======  ==========  ============================================
+=======  ===================  ======  ==========  ==================================================
 offset   name                 access  side        function
-=======  ===================  ======  ==========  ============================================
+=======  ===================  ======  ==========  ==================================================
 0x000    ``ID``               RO      cfg         0x534B5201
 0x004    ``CTRL``             RW      cfg         bit 0 ``ENABLE`` (reset 1): accept requests
 0x008    ``STATUS``           RO      cfg         bit 0 ``CORE_READY``: core out of reset and sweep
@@ -61,16 +61,16 @@ offset   name                 access  side        function
 0x014    ``INV_LAYOUT``       WO      core        invalidate the LDC entry of the identifier
 0x018    ``INV_TRANSLATION``  WO      core        invalidate the PTC entry of the identifier
 0x01C    ``MISS_STATUS``      RO      core        bits 4:0 tags in use, bits 9:8 epoch
-0x100    ``REQUESTS``         RO      core        requests accepted
-0x104    ``PAIRS``            RO      core        pairs sent, error pairs included
-0x108    ``ERROR_PAIRS``      RO      core        error pairs sent
-0x10C    ``MISSES``           RO      core        misses sent
+0x100    ``REQUESTS``         RO      core        requests that have taken a request slot
+0x104    ``PAIRS``            RO      core        pairs accepted at the port, error pairs included
+0x108    ``ERROR_PAIRS``      RO      core        error pairs accepted at the port
+0x10C    ``MISSES``           RO      core        misses accepted at the port
 0x110    ``FILLS``            RO      core        fills taken
 0x114    ``FILLS_DROPPED``    RO      core        fills dropped
 0x118    ``KCC_HITS``         RO      core        key context lookups that hit
 0x11C    ``KCC_MISSES``       RO      core        key context lookups that missed
 0x120    ``PTC_MISSES``       RO      core        translation misses
-=======  ===================  ======  ==========  ============================================
+=======  ===================  ======  ==========  ==================================================
 
 Counters are 32 bits, wrap, and are cleared by the core reset. A write to a read-only register, or
 a read of a write-only one, gets SLVERR and changes nothing. Any other address gets DECERR. Write
