@@ -55,12 +55,15 @@ sweeping gets SLVERR, and a read then returns 0.
 offset   name                 access  side        function
 =======  ===================  ======  ==========  ==================================================
 0x000    ``ID``               RO      cfg         0x534B5201
-0x004    ``CTRL``             RW      cfg         bit 0 ``ENABLE`` (reset 1): accept requests
+0x004    ``CTRL``             RW      cfg         bit 0 ``ENABLE`` (reset 1): accept requests. Once
+                                                  the response to a write that clears ``ENABLE`` is
+                                                  given, no further request is accepted.
 0x008    ``STATUS``           RO      cfg         bit 0 ``CORE_READY``: core out of reset and sweep
 0x010    ``INV_KEY``          WO      core        invalidate the KCC entry of the key written
 0x014    ``INV_LAYOUT``       WO      core        invalidate the LDC entry of the identifier
 0x018    ``INV_TRANSLATION``  WO      core        invalidate the PTC entry of the identifier
-0x01C    ``MISS_STATUS``      RO      core        bits 4:0 tags in use, bits 9:8 epoch
+0x01C    ``MISS_STATUS``      RO      core        bits 4:0 tags that are not free (send-pending,
+                                                  outstanding or orphaned), bits 9:8 epoch
 0x100    ``REQUESTS``         RO      core        requests that have taken a request slot
 0x104    ``PAIRS``            RO      core        pairs accepted at the port, error pairs included
 0x108    ``ERROR_PAIRS``      RO      core        error pairs accepted at the port
@@ -69,13 +72,14 @@ offset   name                 access  side        function
 0x114    ``FILLS_DROPPED``    RO      core        fills dropped
 0x118    ``KCC_HITS``         RO      core        key context lookups that hit
 0x11C    ``KCC_MISSES``       RO      core        key context lookups that missed
-0x120    ``PTC_MISSES``       RO      core        translation misses
+0x120    ``PTC_MISSES``       RO      core        steps whose translation missed at PA
 =======  ===================  ======  ==========  ==================================================
 
-Counters are 32 bits, wrap, and are cleared by the core reset. A write to a read-only register, or
-a read of a write-only one, gets SLVERR and changes nothing. Any other address gets DECERR. Write
-strobes select the bytes of ``CTRL`` that change. ``INV_*`` take the whole word whatever the
-strobes.
+Counters are 32 bits, wrap, and are cleared by the core reset. Bits that the table does not name
+read 0. A write to a read-only register, or a read of a write-only one, gets SLVERR and changes
+nothing. Any other address gets DECERR. Write strobes select the bytes of ``CTRL`` that change.
+``INV_*`` take the whole word whatever the strobes. An invalidation clears an entry only if it
+holds the identifier written.
 
 The port takes one write and one read at a time. Write address and write data may arrive in either
 order or together. A write's response follows once the register has been written (for a core-side
