@@ -155,7 +155,8 @@ bits       field         meaning
 127:0      payload       context, layout (bits 63:0) or frame (bits 51:0)
 =========  ============  ================================================
 
-A fill whose kind differs from the kind of its outstanding miss is dropped and counted.
+Payload bits that the kind does not use are ignored. A fill whose kind differs from the kind of
+its outstanding miss is dropped and counted.
 
 Segment pair, ``pair_data[191:0]``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,13 +238,13 @@ The request's own range is checked against its key before any pair is sent: ``of
 summed without wrapping, must be at most the wire size (signature key) or the length (direct key). Otherwise the request
 gives one error pair.
 
-Ranges in underlying keys are checked piece by piece. A piece is outside when its data range
-passes the length of its direct key, when the guard it carries passes the length of its key, or,
-at level 2, when the level-1 range it comes from (a block's whole data range or its whole guard)
-passes the wire size of the level-2 key, even if the piece itself lies below it. The first
-piece that is outside is replaced by an ``out_of_bounds`` pair, pairs already sent stand, and the
-request ends. A piece whose data or guard translation fails ends the request the same way with a
-``fill_error`` pair. Bounds are judged before translation.
+Ranges in underlying keys are checked piece by piece. A piece is outside when its data range passes
+the length of its direct key, when the guard it carries passes the length of its key, or, at level
+2, when the level-1 range it comes from (the part of a block's data that the request covers, or the
+block's whole guard) passes the wire size of the level-2 key, even if the piece itself lies below
+it. The first piece that is outside is replaced by an ``out_of_bounds`` pair, pairs already sent
+stand, and the request ends. A piece whose data or guard translation fails ends the request the same
+way with a ``fill_error`` pair. Bounds are judged before translation.
 
 Resolution faults
 ~~~~~~~~~~~~~~~~~
@@ -367,10 +368,10 @@ from its first lookup when the fill for its tag arrives.
 Page translation
 ~~~~~~~~~~~~~~~~
 
-Each lane keeps its last data translation and its last guard translation, and reads the PTC only
-when a piece enters a new page. Two equal indices in one cycle are read once. The four PTC banks
-are interleaved by the low two bits of the translation identifier, so two reads proceed together
-unless they fall in the same bank.
+Each lane keeps its last data translation and its last guard translation within a request, and reads
+the PTC for the first piece of each request and when a piece enters a new page. Two equal indices in
+one cycle are read once. The four PTC banks are interleaved by the low two bits of the translation
+identifier, so two reads proceed together unless they fall in the same bank.
 
 Every step carries its lane and a sequence number. A translation miss, seen at PA, cancels the
 younger steps of that lane in SP, RM and PT, and restores the lane's loop state from the copy kept
@@ -595,16 +596,16 @@ KCC: a key's set is ``key[7:0]`` and its tag ``key[31:8]``. Each tag word holds 
 31) and the tag (bits 23:0). A fill writes the way chosen by the set's pseudo-LRU bits unless the
 key is already present, in which case that way is rewritten.
 
-Each set keeps three pseudo-LRU bits, and no access to one set changes the bits of another. The
-pair bit chooses between ways 0 and 1 and ways 2 and 3, and one bit in each pair chooses a way in
-it. The victim is the way that the pair bit and then that pair's bit point to. An access to way w
-points the pair bit at the pair without w and the bit of w's pair at the other way of that pair.
-A lookup that hits and a fill that writes both count as accesses. The sweep after a core reset
-points every bit at way 0, so the first fills of a set take ways 0, 2, 1 and 3 in that order. A
-hit whose bits would be written in the same cycle as a fill's is not recorded, so a hit counts
-for certain only when no fill reaches the cache within a few cycles of its lookup. This rule was
-taken from the RTL after freeze, since the ports show it only through which key a later fill
-evicts.
+Each set keeps three pseudo-LRU bits, and no access to one set changes the bits of another. The pair
+bit chooses between ways 0 and 1 and ways 2 and 3, and one bit in each pair chooses a way in it. The
+victim is the way that the pair bit and then that pair's bit point to. An access to way w points the
+pair bit at the pair without w and the bit of w's pair at the other way of that pair. A lookup that
+hits and a fill that writes both count as accesses. An invalidation leaves the bits unchanged. The
+sweep after a core reset points every bit at way 0, so the first fills of a set take ways 0, 2, 1
+and 3 in that order. A hit whose bits would be written in the same cycle as a fill's is not
+recorded, so a hit counts for certain only when no fill reaches the cache within a few cycles of its
+lookup. This rule was taken from the RTL after freeze, since the ports show it only through which
+key a later fill evicts.
 
 LDC: an identifier's bank is ``layout[0]``, its word ``layout[8:1]``, and the word holds a valid
 bit (63), the tag ``layout[31:9]`` (bits 62:40) and the layout (bits 2:0).
