@@ -114,7 +114,9 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time. Each is synchronised in its
 own domain through two flops, so a reset takes effect two to three cycles after the pin changes,
-and the handshake outputs change only after clock edges.
+and the handshake outputs change only after clock edges. Each reset pin must stay low for at least
+three cycles of its own clock. Both resets are together when both pins are low at the same time
+for at least four ``cfg_clk`` cycles.
 
 * ``rst_n`` alone resets the core. Requests in flight are dropped and give no pair. After ``rst_n``
   rises, ``req_ready`` and ``fill_ready`` stay low for 258 cycles, the two synchroniser edges and

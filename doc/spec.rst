@@ -448,7 +448,12 @@ uses synchronous reset. Every handshake output (``req_ready``, ``fill_ready``, `
 ``pair_valid``, and the ``csr_*`` ready and valid outputs) is gated by the output of the same
 synchroniser flop that drives the domain's reset, so it changes only after a clock edge and falls
 at the first edge at which the logic sees its reset. A transfer can therefore still complete at
-the first two edges of the domain's clock after its reset pin falls, and none after them.
+the first two edges of the domain's clock after its reset pin falls, and none after them. An
+AXI4-Lite access accepted at those two edges after ``cfg_rst_n`` falls may get no response, since
+the reset ends it.
+
+Each reset pin must stay low for at least three cycles of its own clock. Both resets are together
+when both pins are low at the same time for at least four ``cfg_clk`` cycles.
 
 * ``rst_n`` alone: the core is reset. Requests in flight are dropped and give no pair. The core
   leaves reset at the second ``clk`` edge after ``rst_n`` rises, when the release has passed the
