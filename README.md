@@ -132,8 +132,9 @@ The RTL was frozen at `d143c20`. Changes after the freeze, each with its reason:
 - `3078829`: the fill port registers a one-hot decode of the fill's miss tag beside the fill word,
   and the sequencer reads the tag table through it, which takes the decode off the path into the
   victim way (`u_seq/f1_way`, -61.9 ps routed in run p11).
-- `3078829`: send-pending miss tags leave in rotating order from the one after the last sent. In
-  index order a high tag could wait without bound behind low ones that kept being reused.
+- `3078829`: send-pending miss tags move to the miss port in rotating order from the one after the
+  tag moved last, and leave in the order moved. In index order a high tag could wait without bound
+  behind low ones that kept being reused.
 
 - `760fd85`, `cf546be` and `8f606ee` (release 1.1): 63 more clock gates on wide register groups, for
   power. The workload power of release 1.0 (run p15) gave 24.7 mW to the standard cells, of which
