@@ -1413,15 +1413,27 @@ module skr_seq #(
   end
 
   // FAST GO
-  // The common case (a clean signature C0, a valid direct C1 and an interleaved L0) starts in the
-  // cycle its data key and layout arrive together. Only flops feed this term, so go reaches the
-  // lanes early in the cycle.
+  // The common cases start in the cycle their last context arrives: a clean signature C0 with a
+  // valid direct C1 and an interleaved L0, which arrive together, or with a separate L0 and a
+  // valid direct C2, which arrives last. Only flops feed these terms, so go reaches the lanes
+  // early in the cycle. Through the registered go a request with a separate guard key would hold
+  // its lane a cycle longer, and five lanes then fall short of one such request every three
+  // cycles when its data and guard translations share a PTC bank.
+  logic fast_interleaved;
+  logic fast_separate;
+
   always_comb begin
-    fast_go = key_lookup && (key_w1.sel == 3'd1) && (lane_state[key_w1.lane] == LANE_RESOLVE) &&
-              layout_w1.valid && (layout_w1.step == STEP_LOOKUP) && !layout_w1.sel &&
-              (layout_w1.lane == key_w1.lane) && kc_hit && !kc_invalid && !kc_signature &&
-              lc_hit && !lc_hit_layout[2] && lane_done[key_w1.lane][0] &&
-              (lane_codes[key_w1.lane][2:0] == 3'd0);
+    fast_interleaved = key_lookup && (key_w1.sel == 3'd1) && (lane_state[key_w1.lane] == LANE_RESOLVE) &&
+                       layout_w1.valid && (layout_w1.step == STEP_LOOKUP) && !layout_w1.sel &&
+                       (layout_w1.lane == key_w1.lane) && kc_hit && !kc_invalid && !kc_signature &&
+                       lc_hit && !lc_hit_layout[2] && lane_done[key_w1.lane][0] &&
+                       (lane_codes[key_w1.lane][2:0] == 3'd0);
+    fast_separate    = key_lookup && (key_w1.sel == 3'd2) && (lane_state[key_w1.lane] == LANE_RESOLVE) &&
+                       kc_hit && !kc_invalid && !kc_signature &&
+                       (lane_done[key_w1.lane][1:0] == 2'b11) && (lane_codes[key_w1.lane][5:0] == 6'd0) &&
+                       !lane_signature[key_w1.lane][1] && lane_layout_done[key_w1.lane][0] &&
+                       !lane_layout_error[key_w1.lane][0] && lane_layout_separate[key_w1.lane][0];
+    fast_go          = fast_interleaved || fast_separate;
   end
 
   always_ff @(posedge clk) begin
