@@ -1419,8 +1419,17 @@ module skr_seq #(
   // early in the cycle. Through the registered go a request with a separate guard key would hold
   // its lane a cycle longer, and five lanes then fall short of one such request every three
   // cycles when its data and guard translations share a PTC bank.
-  logic fast_interleaved;
-  logic fast_separate;
+  logic             fast_interleaved;
+  logic             fast_separate;
+  logic [LANES-1:0] separate_ready;   // C0, L0 and C1 clean, L0 separate, C1 direct
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++)
+      separate_ready[l] = (lane_state[l] == LANE_RESOLVE) && (lane_done[l][1:0] == 2'b11) &&
+                          (lane_codes[l][5:0] == 6'd0) && !lane_signature[l][1] &&
+                          lane_layout_done[l][0] && !lane_layout_error[l][0] &&
+                          lane_layout_separate[l][0];
+  end
 
   always_comb begin
     fast_interleaved = key_lookup && (key_w1.sel == 3'd1) && (lane_state[key_w1.lane] == LANE_RESOLVE) &&
@@ -1428,11 +1437,8 @@ module skr_seq #(
                        (layout_w1.lane == key_w1.lane) && kc_hit && !kc_invalid && !kc_signature &&
                        lc_hit && !lc_hit_layout[2] && lane_done[key_w1.lane][0] &&
                        (lane_codes[key_w1.lane][2:0] == 3'd0);
-    fast_separate    = key_lookup && (key_w1.sel == 3'd2) && (lane_state[key_w1.lane] == LANE_RESOLVE) &&
-                       kc_hit && !kc_invalid && !kc_signature &&
-                       (lane_done[key_w1.lane][1:0] == 2'b11) && (lane_codes[key_w1.lane][5:0] == 6'd0) &&
-                       !lane_signature[key_w1.lane][1] && lane_layout_done[key_w1.lane][0] &&
-                       !lane_layout_error[key_w1.lane][0] && lane_layout_separate[key_w1.lane][0];
+    fast_separate    = key_lookup && (key_w1.sel == 3'd2) && kc_hit && !kc_invalid && !kc_signature &&
+                       separate_ready[key_w1.lane];
     fast_go          = fast_interleaved || fast_separate;
   end
 
