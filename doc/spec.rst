@@ -328,8 +328,8 @@ Throughput
 
 The KCC has one port and the remap datapath is shared, so the block does one key lookup and one
 pair per cycle. A single-block request over one direct key takes two lookups, so a new request
-every two cycles, and three cycles with a separate guard key. Multi-block requests give one pair
-per cycle from the lanes.
+every two cycles, and three cycles with a separate guard key, whatever the PTC banks of its data
+and guard translations. Multi-block requests give one pair per cycle from the lanes.
 
 Lookups and lanes
 ~~~~~~~~~~~~~~~~~
@@ -349,7 +349,10 @@ free there goes back to its slot to be repeated (on a hit) or parks (on a miss).
 each context and layout as it is read, so a later fill or invalidation can't change what a started
 request uses. It is released when the last pair of its request passes PA. A single-block request
 holds its lane from edge 2 to edge 9, and a new request comes every 2 cycles, so up to 5 lanes
-are busy and ``LANES`` is 5.
+are busy and ``LANES`` is 5. A request with a separate guard key starts in its lane in the cycle
+that the guard key's context arrives at W, as an interleaved request starts with its data key. Its
+lane is then free early enough for five lanes to take one such request every three cycles, also
+when its data and guard translations share a PTC bank.
 
 Resolution
 ~~~~~~~~~~
@@ -371,7 +374,8 @@ Page translation
 Each lane keeps its last data translation and its last guard translation within a request, and reads
 the PTC for the first piece of each request and when a piece enters a new page. Two equal indices in
 one cycle are read once. The four PTC banks are interleaved by the low two bits of the translation
-identifier, so two reads proceed together unless they fall in the same bank.
+identifier, so two reads proceed together unless they fall in the same bank. A piece whose data
+and guard translations fall in one bank waits one cycle in RM for the second read.
 
 Every step carries its lane and a sequence number. A translation miss, seen at PA, cancels the
 younger steps of that lane in SP, RM and PT, and restores the lane's loop state from the copy kept
