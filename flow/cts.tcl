@@ -98,6 +98,63 @@ detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# CLOCK SLEW
+# The tree builder sizes its buffers for delay and leaves the slew limit to the Liberty's 320 ps,
+# while sign-off holds clock pins to 60 ps at TT. In run p19 a BUFx8 leaf under a clock gate gave
+# seven flops 72.9 ps at TT (81.2 ps at SS). Each clock driver whose loads see more than the bound
+# at SS is made one size larger, from the root down, and the pass repeats while any changes. The
+# bound leaves room for the routed wires (about 10% here) and the SS to TT ratio (0.9).
+set clock_slew_bound 52.0
+set clock_next_size {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R
+  ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R
+}
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc clock_pin_slews {} {
+  set slews {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] ne "CLOCK" || ![$term isInputSignal]} continue
+      if {[$term getNet] eq "NULL"} continue
+      set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+      lappend slews [list [get_property $pin slew_max] "[$inst getName]/[[$term getMTerm] getName]"]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $slews]
+}
+puts "CTS worst clock pin slews at SS before sizing: [lrange [clock_pin_slews] 0 4]"
+set clock_resized 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+    if {$driver eq "NULL"} continue
+    set master [[$driver getMaster] getName]
+    if {![dict exists $clock_next_size $master]} continue
+    if {[clock_net_slew $net] <= $clock_slew_bound} continue
+    replace_cell [get_cells [$driver getName]] [dict get $clock_next_size $master]
+    incr changed
+  }
+  incr clock_resized $changed
+  puts "CTS clock slew pass $pass: $changed drivers made one size larger"
+  if {$changed == 0} break
+}
+detailed_placement
+estimate_parasitics -placement
+puts "CTS worst clock pin slews at SS after sizing $clock_resized drivers: [lrange [clock_pin_slews] 0 4]"
+
 source [file dirname [info script]]/gate_balance.tcl
 detailed_placement
 estimate_parasitics -placement
@@ -155,6 +212,7 @@ foreach clock {clk cfg_clk} {
   }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "CTS worst clock pin slews at SS after repair: [lrange [clock_pin_slews] 0 9]"
 source [file dirname [info script]]/report_units.tcl
 puts "CTS [report_units $out/cts_units.rpt] failing endpoints, by unit in cts_units.rpt"
 

@@ -611,6 +611,76 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$pass_moves == 0} break
 }
 
+# SLEW
+# Sign-off holds every pin to the Liberty's 320 ps at each corner on the extracted routes. The
+# global-route stage keeps 25% in hand on its estimate, and still two lane pins of run p19 read
+# 320.1 ps at FF here. The driver of each net with a pin above the bound takes a faster flavour,
+# kept if the net then passes the bound and no pin that the swap moves loses its margins. The
+# bound is set on the design for the report alone and put back to the Liberty's value after.
+set slew_bound 304.0                   ;# ps
+proc slew_nets {file {net ""}} {
+  set_max_transition $::slew_bound [current_design]
+  if {$net eq ""} {
+    report_check_types -max_slew -violators -no_line_splits > $file
+  } else {
+    report_check_types -max_slew -violators -no_line_splits -net $net > $file
+  }
+  set_max_transition 320 [current_design]
+  set nets [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+} $line -> name slew]} continue
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {![dict exists $nets $net] || [dict get $nets $net] < $slew} { dict set nets $net $slew }
+  }
+  close $handle
+  return $nets
+}
+set slew_swaps 0
+set slew_left 0
+set slew_before [slew_nets $out/repair_slews.rpt]
+dict for {name slew} $slew_before {
+  set net [get_nets [string map {[ \\[ ] \\]} $name]]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set fixed 0
+  if {[llength $driver] == 1} {
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set from [[$inst getMaster] getName]
+    if {[swappable $inst]} {
+      set pins [concat [output_pins $cell] [driver_pins $cell]]
+      set pins_before [pin_slacks $pins]
+      foreach target [dict get $alternatives $from] {
+        if {[dict get $flavour_rank [flavour $target]] <= [dict get $flavour_rank [flavour $from]]} continue
+        $inst swapMaster [dict get $masters $target]
+        set keep [expr {[dict size [slew_nets $out/repair_slew_net.rpt [get_full_name $net]]] == 0}]
+        foreach before $pins_before after [pin_slacks $pins] {
+          lassign $before setup_before hold_before
+          lassign $after setup_after hold_after
+          if {$setup_after < min($setup_before, $setup_margin) - $min_gain} { set keep 0 }
+          if {$hold_after < min($hold_before, $hold_margin) - $min_gain} { set keep 0 }
+        }
+        if {$keep} {
+          if {[flavour $target] eq "SL"} { incr slvt_cells }
+          if {[flavour $from] eq "SL"} { incr slvt_cells -1 }
+          lappend moves [list [$inst getName] $from $target slew]
+          incr slew_swaps
+          set fixed 1
+          break
+        }
+        $inst swapMaster [dict get $masters $from]
+      }
+    }
+  }
+  if {!$fixed} {
+    incr slew_left
+    puts [format "REPAIR   slew %.1f ps on net %s left" $slew $name]
+  }
+}
+note [format "slew: %d nets above %.0f ps, %d drivers swapped, %d nets left" [dict size $slew_before] $slew_bound \
+  $slew_swaps $slew_left]
+
 set figures_swapped [timing_figures]
 set flavours_swapped [count_flavours]
 report_figures swapped $figures_swapped
