@@ -308,7 +308,7 @@ module skr_seq #(
   logic [15:0][31:0] tag_id;
   logic [1:0]  epoch_q;
   logic        reset_seen;
-  logic [6:0]  free_at_least;   // free tag count >= lookups at W plus index
+  logic [6:1]  free_at_least;   // free tag count >= lookups at W plus index
 
   logic [15:0] tag_free;
   logic [15:0] tag_live;
@@ -546,13 +546,12 @@ module skr_seq #(
   // The credit checks test the free count against the lookups in flight plus a small need through
   // thresholds registered a cycle ahead, to keep a subtraction and a compare off the issue path.
   // The lookups at W are known a cycle ahead, so the thresholds already include them and only the
-  // K1 lookups select here. A count below the lookups in flight passes every check, as a wrapped
-  // difference would.
+  // K1 lookups select here. A count below the lookups in flight fails every check.
   logic [4:1] avail_at_least;
 
   always_comb begin
     for (int n = 1; n <= 4; n++)
-      avail_at_least[n] = !free_at_least[3'(k1_lookups)] || free_at_least[3'(k1_lookups) + 3'(n)];
+      avail_at_least[n] = free_at_least[3'(k1_lookups) + 3'(n)];
   end
 
   assign key_inv_request    = inv_valid && (inv_kind == KIND_KEY);
@@ -1043,6 +1042,12 @@ module skr_seq #(
   assign free_now = count_of_16(tag_free);
   assign claims   = 2'(key_missed) + 2'(layout_missed) + 2'(trans_any);
 
+  // no allocation beyond the free tags
+  always_comb begin
+    if (rst_n && !both_rst)
+      assert (5'(key_alloc) + 5'(layout_alloc) + 5'(trans_alloc) <= free_now);
+  end
+
   always_comb begin
     for (int j = 0; j < 12; j++)
       free_now_at_least[j] = free_now >= 5'(j);
@@ -1051,10 +1056,8 @@ module skr_seq #(
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++)
       tag_state[i] <= tag_state_d[i];
-    for (int k = 0; k < 7; k++)
-      free_at_least[k] <= !rst_n ? (k == 0) :
-                          ((k1_lookups == 2'd0) && (k == 0)) ||
-                          free_now_at_least[4'(claims) + 4'(k1_lookups) + 4'(k)];
+    for (int k = 1; k < 7; k++)
+      free_at_least[k] <= rst_n && free_now_at_least[4'(claims) + 4'(k1_lookups) + 4'(k)];
     tags_in_use <= 5'd16 - free_now;
   end
 
