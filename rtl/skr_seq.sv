@@ -1000,11 +1000,13 @@ module skr_seq #(
         tag_state_d[i] = TAG_FREE;
     end else if (!rst_n) begin
       // A miss that never left the pins is forgotten, and one that did waits for its fill as orphan.
+      // The fill port can still accept a fill at the edge at which the reset arrives, so a fill
+      // registered then frees its tag here, or its answer would be lost.
       for (int i = 0; i < 16; i++) begin
         case (tag_state[i])
-          TAG_OUT:    tag_state_d[i] = TAG_ORPHAN;
+          TAG_OUT:    tag_state_d[i] = (fill_take && fi_tag_select[i]) ? TAG_FREE : TAG_ORPHAN;
           TAG_QUEUED: tag_state_d[i] = (mo_sent && mo_sent_index == 4'(i)) ? TAG_ORPHAN : TAG_FREE;
-          TAG_ORPHAN: tag_state_d[i] = TAG_ORPHAN;
+          TAG_ORPHAN: tag_state_d[i] = (fill_orphan && fi_tag_select[i]) ? TAG_FREE : TAG_ORPHAN;
           default:    tag_state_d[i] = TAG_FREE;
         endcase
       end
