@@ -147,8 +147,8 @@ that covers each row, as it is named in this repository.
      - Two first lookups on two missing keys are admitted with one free tag; the second misses with
        no tag to take.
      - high
-     - A lookup is issued only when the free tags exceed what the lookups in flight can still
-       claim.
+     - A lookup is issued, and a translation miss granted, only when the free tags exceed what the
+       lookups in flight can still claim.
      - Pipeline model run ``pipe_no_reserve``; bench run ``test=misses`` (all 16 tags in use).
    * - DR-21
      - With new requests ahead of replays, a woken request loses its key to a new request's fill

@@ -121,7 +121,7 @@ for at least four ``cfg_clk`` cycles.
 * ``rst_n`` alone resets the core. Requests in flight are dropped and give no pair. After ``rst_n``
   rises, ``req_ready`` and ``fill_ready`` stay low for 258 cycles, the two synchroniser edges and
   the 256-cycle sweep of the caches, and no miss or pair is offered. Core-side registers answer SLVERR until the sweep ends. Misses already
-  sent stay outstanding, and their fills are dropped and counted. The configuration registers keep
+  sent stay outstanding, and their later fills are dropped and counted. The configuration registers keep
   their values.
 * ``cfg_rst_n`` alone returns the AXI4-Lite port and the configuration registers to their reset
   values, and traffic goes on.
@@ -134,7 +134,8 @@ Miss and fill contract
 
 * Context fetch answers every miss with exactly one fill that carries the miss's kind, epoch and
   index, in any order and after any delay.
-* A fill for a miss sent before a core reset is still expected, and is dropped and counted.
+* A fill for a miss sent before a core reset is still expected, and is dropped and counted. One
+  accepted at the first two ``clk`` edges after ``rst_n`` falls frees its tag instead.
 * ``fill_ready`` is high except during reset and the sweep, so fills are never held up by traffic.
 * At most 16 misses are outstanding. Misses are queued for the port in rotating tag order, so no
   tag waits without bound behind others that are reused.

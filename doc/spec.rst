@@ -341,8 +341,9 @@ edge 3 can't overwrite them, and no new K1 is issued while the queue is full.
 
 A lookup is issued at K1 only when the free miss tags, counted before the edge, exceed the tags
 that the lookups already in K1, W1, the W1 queue and K2 can still claim (two for a first lookup or a
-queued W1 result, one for each K2, layout or lane lookup). Replays go before new requests so that a
-parked request is not overtaken without end.
+queued W1 result, one for each K2, layout or lane lookup, and one for a waiting translation miss).
+A free count below those claims fails every check, so no allocation ever finds the tags empty.
+Replays go before new requests so that a parked request is not overtaken without end.
 
 A request takes its lane at the W1 stage of its first lookup. A first lookup that finds no lane
 free there goes back to its slot to be repeated (on a hit) or parks (on a miss). The lane copies
@@ -382,8 +383,8 @@ younger steps of that lane in SP, RM and PT, and restores the lane's loop state 
 for the missing step. The lane waits for the forwarded fill and then repeats the step, while the
 other lanes go on.
 
-The sequencer grants a lane's translation miss only when a new tag could be taken for it in that
-cycle. A lane whose identifier is already outstanding may therefore stay ungranted for some cycles.
+The sequencer grants a lane's translation miss only when the free tags exceed what the lookups in
+flight can still claim, so that a new tag could be taken for it in that cycle. A lane whose identifier is already outstanding may therefore stay ungranted for some cycles.
 It keeps asking, and it takes the forwarded fill by identifier either way, so no second miss is sent.
 No translation miss is granted in a cycle in which a layout lookup misses, so a translation miss
 raised in that cycle takes its tag in a later cycle than the layout miss.
@@ -435,7 +436,8 @@ Core reset and epochs
 
 The epoch advances at each core reset. At a core reset every outstanding or send-pending tag becomes
 orphaned and keeps its index until its fill returns, so a fill sent before a core reset is never
-taken as the answer to a miss sent after it, however long it takes. A send-pending tag whose miss was never sent is freed at once. A miss still in the miss output
+taken as the answer to a miss sent after it, however long it takes. A fill accepted at the first
+two edges after ``rst_n`` falls still answers its tag, outstanding or orphaned, which is freed. A send-pending tag whose miss was never sent is freed at once. A miss still in the miss output
 register or skid buffer has not been sent, so it is dropped and its tag is freed. The tag record is cleared, and the epoch set to 0, only when both
 resets are asserted together. The integration notes require context fetch to be flushed then.
 
