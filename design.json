@@ -75,6 +75,7 @@
       "+test=workload",
       "+test=latency",
       "+test=dr10",
+      "+test=tags",
       "+test=random"
     ]
   },

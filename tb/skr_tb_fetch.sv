@@ -42,6 +42,7 @@ module skr_tb_fetch
   bit           hold_new;
   bit           hold_old;
   bit           pause;
+  bit           reset_fills;   // offer fills while rst_n is low
   bit           junk;
   logic [31:0]  random_state;
   ready_pattern ready_gen;
@@ -83,6 +84,7 @@ module skr_tb_fetch
     hold_new       = 1'b0;
     hold_old       = 1'b0;
     pause          = 1'b0;
+    reset_fills    = 1'b0;
     junk           = 1'b0;
     random_state   = 32'h6A09E667;
     ready_gen      = new(32'h3C6EF372);
@@ -413,7 +415,7 @@ module skr_tb_fetch
       fill_accepted = 1'b0;
     end
 
-    if (!fill_valid && !pause && rst_n) begin
+    if (!fill_valid && !pause && (rst_n || reset_fills)) begin
       choice = -1;
       count  = 0;
       foreach (pending[position]) begin

@@ -2330,3 +2330,317 @@ task automatic test_random();
   u_pairs.ready_gen.low_percent = 10;
   run_case("random", 200000);
 endtask
+
+// MISS TAGS
+task automatic test_tags();
+  credit_against_translation_miss();
+  fill_at_core_reset(1);
+  fill_at_core_reset(2);
+endtask
+
+function automatic bit clean_request(input int request, input int level, input int most);
+  logic [191:0] pair;
+  int           count;
+  count = u_pairs.line_count[request];
+  pair  = u_pairs.expected[u_pairs.first_line[request] + count - 1];
+  return count >= 1 && count <= most && pair[167:164] == 0 && int'(pair[163:162]) == level;
+endfunction
+
+// TAG CREDIT AGAINST A TRANSLATION MISS
+// A signature key S hits while its layout L and data key D miss, 14 miss tags are held by key
+// misses, and one or two lanes on a direct key A walk onto pages missing from the PTC. The lane
+// translation misses are granted between S's credit check at K1 and its misses at W2, so they
+// must leave the two free tags to L and D, or wait. Every item must be missed exactly once, no
+// index may leave twice while outstanding, and every request must end once the fills return.
+// Distances are counted in edges between handshakes. The rounds with two walks put the second
+// walk 9 to 12 edges ahead of S, where both lane misses can fall inside S's window.
+localparam int CREDIT_HELD    = 14;
+localparam int CREDIT_HOLD    = 150;    // cycles from S's handshake to the release of the fills
+localparam int CREDIT_FINISH  = 3000;
+
+task automatic credit_against_translation_miss();
+  int           signature_request;
+  int           direct_request;
+  int           walk_requests [2];
+  int           cold_requests [CREDIT_HELD];
+  logic [31:0]  cold_keys [CREDIT_HELD];
+  logic [31:0]  walk_pages [2];
+  logic [31:0]  direct_key;
+  logic [127:0] signature;
+  logic [127:0] layout;
+  logic [127:0] data;
+  logic [127:0] direct;
+  logic [31:0]  layout_id;
+  logic [31:0]  data_key;
+  logic [31:0]  key;
+  logic [31:0]  fresh;
+  logic [175:0] word;
+  logic [32:0]  page;
+  bit           set_used [256];
+  bit           clash;
+  int           found;
+  int           walks [9]     = '{1, 2, 2, 2, 2, 2, 2, 2, 2};
+  int           spacings [9]  = '{0, 3, 3, 3, 3, 4, 4, 4, 4};
+  int           distances [9] = '{8, 12, 13, 14, 15, 13, 14, 15, 16};
+
+  set_latency(0, 0, 1'b0);
+  u_fetch.ready_gen.mode = READY_HIGH;
+  u_pairs.ready_gen.mode = READY_HIGH;
+  core_reset();
+  load_case("random");
+
+  // S: one pair, interleaved layout over a direct key
+  signature_request = -1;
+  for (int request = 0; request < request_count && signature_request < 0; request++) begin
+    if (!clean_request(request, 1, 1)) continue;
+    signature = u_fetch.payload(KIND_KEY, requests[request][111:80]);
+    layout    = u_fetch.payload(KIND_LAYOUT, signature[125:94]);
+    data      = u_fetch.payload(KIND_KEY, signature[93:62]);
+    if (signature[127:126] == 2'd2 && !layout[2] && data[127:126] == 2'd1)
+      signature_request = request;
+  end
+  if (signature_request < 0) begin
+    bench_error("credit: case random lacks a one-pair request on an interleaved layout over a direct key");
+    return;
+  end
+  signature = u_fetch.payload(KIND_KEY, requests[signature_request][111:80]);
+  layout_id = signature[125:94];
+  data_key  = signature[93:62];
+
+  // A: 4 KiB pages, one request to cache it and two that start on pages it leaves out
+  direct_request = -1;
+  for (int request = 0; request < request_count && direct_request < 0; request++) begin
+    key    = requests[request][111:80];
+    direct = u_fetch.payload(KIND_KEY, key);
+    if (!clean_request(request, 0, 8) || direct[125:121] != 5'd12 || key == data_key) continue;
+    found = 0;
+    for (int other = 0; other < request_count && found < 2; other++) begin
+      if (other == request || requests[other][111:80] != key || !clean_request(other, 0, 8))
+        continue;
+      page  = first_translation(other);
+      clash = page[31:0] == first_translation(signature_request);
+      for (int line = 0; line < u_pairs.line_count[request]; line++)
+        if (pair_translation(request, line) == page[31:0]) clash = 1'b1;
+      if (found == 1 && walk_pages[0] == page[31:0]) clash = 1'b1;
+      if (clash) continue;
+      walk_requests[found] = other;
+      walk_pages[found]    = page[31:0];
+      found++;
+    end
+    if (found == 2) direct_request = request;
+  end
+  if (direct_request < 0) begin
+    bench_error("credit: case random lacks a direct key with 4 KiB pages and three requests on distinct pages");
+    return;
+  end
+  direct_key = requests[direct_request][111:80];
+
+  // Each held request gets a copy of its key in a KCC set of its own, so nothing it fills can
+  // evict S, D or A.
+  set_used[direct_key[7:0]]                        = 1'b1;
+  set_used[requests[signature_request][87:80]]     = 1'b1;
+  set_used[data_key[7:0]]                          = 1'b1;
+  found = 0;
+  for (int request = 0; request < request_count && found < CREDIT_HELD; request++) begin
+    key = requests[request][111:80];
+    if (!clean_request(request, 0, 4) || key == direct_key || key == data_key) continue;
+    fresh = {16'hC7ED, 8'(found), 8'h00};
+    while (set_used[fresh[7:0]]) fresh[7:0] = fresh[7:0] + 8'd1;
+    if (u_fetch.has_item(KIND_KEY, fresh)) begin
+      bench_error($sformatf("credit: key %h already in case random", fresh));
+      return;
+    end
+    set_used[fresh[7:0]] = 1'b1;
+    word = u_fetch.item_word(KIND_KEY, key);
+    u_fetch.put_item(KIND_KEY, fresh, word[167:160], word[127:0]);
+    requests[request][111:80] = fresh;
+    cold_requests[found]      = request;
+    cold_keys[found]          = fresh;
+    found++;
+  end
+  if (found < CREDIT_HELD) begin
+    bench_error($sformatf("credit: case random has %0d short level-0 requests off keys A and D, %0d needed",
+                          found, CREDIT_HELD));
+    return;
+  end
+
+  foreach (walks[round])
+    credit_round(walks[round], spacings[round], distances[round], signature_request,
+                 direct_request,
+                 walk_requests, walk_pages, cold_requests, cold_keys, layout_id, data_key);
+  check_counters();
+endtask
+
+task automatic credit_round(input int walks, input int spacing, input int distance,
+                            input int signature_request,
+                            input int direct_request, input int walk_requests [2],
+                            input logic [31:0] walk_pages [2],
+                            input int cold_requests [CREDIT_HELD],
+                            input logic [31:0] cold_keys [CREDIT_HELD],
+                            input logic [31:0] layout_id, input logic [31:0] data_key);
+  string name;
+  int    waited;
+  int    seen;
+
+  if (walks > 1)
+    name = $sformatf("credit, walks %0d edges apart, S %0d edges after the first", spacing,
+                     distance);
+  else
+    name = $sformatf("credit, one walk, S %0d edges after it", distance);
+
+  // S and A cached, then L, D and the walks' first pages dropped
+  core_reset();
+  play(direct_request, 1, 4000);
+  play(signature_request, 1, 4000);
+  u_axi.expect_write(REG_INV_LAYOUT, layout_id, 4'hF, ORDER_TOGETHER, RESP_OKAY);
+  u_axi.expect_write(REG_INV_KEY, data_key, 4'hF, ORDER_TOGETHER, RESP_OKAY);
+  for (int walk = 0; walk < walks; walk++)
+    u_axi.expect_write(REG_INV_TRANSLATION, walk_pages[walk], 4'hF, ORDER_TOGETHER, RESP_OKAY);
+
+  // 14 tags held
+  u_fetch.clear_item_counts();
+  u_fetch.hold_new = 1'b1;
+  ignore_gaps      = 1'b1;
+  foreach (cold_requests[index]) offer(cold_requests[index], 1);
+  wait_offered(400);
+  wait_until_outstanding(CREDIT_HELD, 400);
+  step(4);
+  if (u_fetch.tags_in_use() != CREDIT_HELD) begin
+    bench_error($sformatf("%s: %0d tags in use after the held requests, expected %0d (%s)", name,
+                          u_fetch.tags_in_use(), CREDIT_HELD, u_fetch.record_summary()));
+    u_fetch.hold_new = 1'b0;
+    ignore_gaps      = 1'b0;
+    return;
+  end
+
+  // walks, then S
+  offer(walk_requests[0], 1);
+  if (walks > 1) begin
+    step(spacing);
+    offer(walk_requests[1], 1);
+    step(distance - spacing);
+  end else begin
+    step(distance);
+  end
+  offer(signature_request, 1);
+  wait_offered(400);
+  if (accept_cycle[signature_request] - accept_cycle[walk_requests[0]] != distance)
+    bench_error($sformatf("%s: S taken %0d edges after the first walk", name,
+                          accept_cycle[signature_request] - accept_cycle[walk_requests[0]]));
+  step(CREDIT_HOLD);
+  u_fetch.hold_new = 1'b0;
+
+  waited = 0;
+  while ((u_pairs.active_count > 0 || !u_fetch.idle() || miss_valid) && waited < CREDIT_FINISH) begin
+    step(1);
+    waited++;
+  end
+  ignore_gaps = 1'b0;
+
+  // one miss for each missing item
+  if (u_fetch.item_miss_count(KIND_LAYOUT, layout_id) != 1)
+    bench_error($sformatf("%s: layout %h of S missed %0d times, expected once", name, layout_id,
+                          u_fetch.item_miss_count(KIND_LAYOUT, layout_id)));
+  if (u_fetch.item_miss_count(KIND_KEY, data_key) != 1)
+    bench_error($sformatf("%s: data key %h of S missed %0d times, expected once", name, data_key,
+                          u_fetch.item_miss_count(KIND_KEY, data_key)));
+  for (int walk = 0; walk < walks; walk++)
+    if (u_fetch.item_miss_count(KIND_TRANSLATION, walk_pages[walk]) != 1)
+      bench_error($sformatf("%s: translation %h of walk %0d missed %0d times, expected once", name,
+                            walk_pages[walk], walk,
+                            u_fetch.item_miss_count(KIND_TRANSLATION, walk_pages[walk])));
+  foreach (cold_keys[index])
+    if (u_fetch.item_miss_count(KIND_KEY, cold_keys[index]) != 1)
+      bench_error($sformatf("%s: held key %h missed %0d times, expected once", name,
+                            cold_keys[index], u_fetch.item_miss_count(KIND_KEY, cold_keys[index])));
+  seen = 0;
+  foreach (u_fetch.item_misses[item]) begin
+    seen++;
+    if (u_fetch.item_misses[item] != 1)
+      bench_error($sformatf("%s: kind %0d identifier %h missed %0d times, expected once", name,
+                            item[33:32], item[31:0], u_fetch.item_misses[item]));
+  end
+
+  // every request ended
+  if (u_pairs.active_count > 0)
+    bench_error($sformatf("%s: %0d requests unfinished %0d cycles after the fills were released:%s; fetch %s",
+                          name, u_pairs.active_count, CREDIT_FINISH, u_pairs.active_summary(),
+                          u_fetch.record_summary()));
+  $display("%s: %0d items missed once each, S ended at edge %0d, %0d after its handshake",
+           name, seen, u_pairs.tag_done[request_tag[signature_request]],
+           u_pairs.tag_done[request_tag[signature_request]] - accept_cycle[signature_request]);
+endtask
+
+// FILL AT A CORE RESET
+// rst_n falls between two clk edges, and a transfer can still complete at the two edges after
+// it. A translation fill taken at either edge answers its outstanding miss, so once the sweep
+// has ended MISS_STATUS must show no tag in use and the next epoch.
+task automatic fill_at_core_reset(input int fill_edge);
+  string       name;
+  int          request;
+  logic [32:0] page;
+  logic [31:0] miss_status;
+  logic [1:0]  epoch_before;
+  int          first_edge;
+  int          taken_edge;
+
+  name = $sformatf("fill at edge %0d of a core reset", fill_edge);
+  set_latency(0, 0, 1'b0);
+  u_fetch.ready_gen.mode = READY_HIGH;
+  u_pairs.ready_gen.mode = READY_HIGH;
+  core_reset();
+  load_case("examples");
+  request = first_clean_request(0, 1, 64);
+  page    = first_translation(request);
+  if (request < 0 || page[32]) begin
+    bench_error("fill at a core reset: case examples lacks a level-0 request");
+    return;
+  end
+
+  // one translation miss outstanding, its fill held
+  play(request, 1, 4000);
+  u_axi.expect_write(REG_INV_TRANSLATION, page[31:0], 4'hF, ORDER_TOGETHER, RESP_OKAY);
+  u_fetch.fill_cycles.delete();
+  u_fetch.fill_words.delete();
+  u_fetch.hold_new = 1'b1;
+  offer(request, 1);
+  wait_until_outstanding(1, 400);
+  step(4);
+  if (!u_fetch.is_outstanding(KIND_TRANSLATION, page[31:0]) || u_fetch.tags_in_use() != 1) begin
+    bench_error($sformatf("%s: start state not reached, expected translation %h alone outstanding (%s)",
+                          name, page[31:0], u_fetch.record_summary()));
+    u_fetch.hold_new = 1'b0;
+    return;
+  end
+  epoch_before = u_fetch.epoch;
+
+  // The fill is raised at the falling edge ahead of the edge that should take it.
+  u_fetch.reset_fills = 1'b1;
+  if (fill_edge == 1) u_fetch.release_item(KIND_TRANSLATION, page[31:0]);
+  assert_resets(1'b1, 1'b0);
+  first_edge = cycle;
+  if (fill_edge == 2) u_fetch.release_item(KIND_TRANSLATION, page[31:0]);
+  step(5);
+  release_resets(1'b1, 1'b0);
+  u_fetch.reset_fills = 1'b0;
+  u_fetch.hold_new    = 1'b0;
+  wait_core_ready();
+
+  taken_edge = -1;
+  foreach (u_fetch.fill_cycles[position])
+    if (u_fetch.fill_words[position][159:158] == KIND_TRANSLATION)
+      taken_edge = u_fetch.fill_cycles[position] - first_edge + 1;
+  if (taken_edge != fill_edge) begin
+    bench_error($sformatf("%s: translation fill taken at edge %0d after rst_n fell, expected %0d",
+                          name, taken_edge, fill_edge));
+    return;
+  end
+  read_register(REG_MISS_STATUS, miss_status);
+  if (miss_status[4:0] != 5'd0 || miss_status[9:8] != epoch_before + 2'd1)
+    bench_error($sformatf("%s: MISS_STATUS %h after the sweep, %0d tags in use in epoch %0d; expected no tag in use in epoch %0d",
+                          name, miss_status, miss_status[4:0], miss_status[9:8],
+                          epoch_before + 2'd1));
+  $display("%s: MISS_STATUS %h after the sweep", name, miss_status);
+  play(request, 1, 4000);
+  check_counters();
+endtask
