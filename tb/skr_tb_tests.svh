@@ -2319,6 +2319,7 @@ task automatic test_dr10();
   if (rate < 900)
     bench_error($sformatf("dr10: %0d pairs per 1,000 cycles, expected at least 900", rate));
   check_counters();
+  separate_guard_rate();
 endtask
 
 // RANDOM
@@ -2643,4 +2644,231 @@ task automatic fill_at_core_reset(input int fill_edge);
   $display("%s: MISS_STATUS %h after the sweep", name, miss_status);
   play(request, 1, 4000);
   check_counters();
+endtask
+
+// SEPARATE GUARD RATE
+// Single-block requests on four signature keys with separate guard keys, one for each block and
+// guard size, offered in every cycle with every item cached. The rate is measured twice, with the
+// page lists of the data and guard keys moved so that the data and guard translations of every
+// request fall in one PTC bank, and then in different banks. The lower rate is the figure. Each
+// key keeps the requests whose data and guard pages differ by one amount modulo 4, since one
+// page list offset can put only those in one bank. The moved lists take PTC entries of their own.
+localparam int          SEPARATE_KEYS     = 4;
+localparam int          SEPARATE_MOST     = 8;      // requests kept per key
+localparam int          SEPARATE_WARM     = 400;
+localparam int          SEPARATE_WINDOW   = 3000;
+localparam int          SEPARATE_GOAL     = 333;    // one request every three cycles
+localparam logic [31:0] SEPARATE_LISTS    = 32'h3A5C_0000;
+localparam int          SEPARATE_SPAN     = 256;    // translation identifiers per key
+localparam int          SEPARATE_GUARD_AT = 128;    // guard list offset inside the span
+
+int          separate_requests [SEPARATE_KEYS][SEPARATE_MOST];
+int          separate_counts [SEPARATE_KEYS];
+logic [1:0]  separate_offsets [SEPARATE_KEYS];
+logic [31:0] separate_data_keys [SEPARATE_KEYS];
+logic [31:0] separate_guard_keys [SEPARATE_KEYS];
+logic [31:0] separate_data_lists [SEPARATE_KEYS];
+logic [31:0] separate_guard_lists [SEPARATE_KEYS];
+int          separate_data_pages [SEPARATE_KEYS];
+int          separate_guard_pages [SEPARATE_KEYS];
+
+task automatic separate_guard_rate();
+  int rates [2];
+  int rate;
+
+  set_latency(0, 4, 1'b0);
+  u_fetch.ready_gen.mode = READY_HIGH;
+  u_pairs.ready_gen.mode = READY_HIGH;
+  core_reset();
+  load_case("layouts");
+  if (!separate_choose()) return;
+  for (int banks = 0; banks < 2; banks++) begin
+    separate_move_lists(banks == 0);
+    separate_stream(banks == 0 ? "one bank" : "two banks", rates[banks]);
+  end
+  rate = rates[0] < rates[1] ? rates[0] : rates[1];
+  $display("FIGURE sep_requests_per_kcycle %0d", rate);
+  if (rate < SEPARATE_GOAL)
+    bench_error($sformatf("separate guards: %0d requests per 1,000 cycles (%0d with data and guard translations in one PTC bank, %0d in two), expected at least %0d",
+                          rate, rates[0], rates[1], SEPARATE_GOAL));
+  check_counters();
+endtask
+
+// One key for each block and guard size, each with its one-pair clean requests whose data and
+// guard pages differ by the most common amount modulo 4.
+function automatic bit separate_choose();
+  logic [127:0] signature;
+  logic [127:0] layout;
+  logic [127:0] data;
+  logic [127:0] guard;
+  logic [63:0]  offset;
+  logic [63:0]  block;
+  logic [63:0]  guard_size;
+  logic [31:0]  data_page;
+  logic [31:0]  guard_page;
+  logic [1:0]   difference;
+  int           size;
+  int           tally [SEPARATE_KEYS][4];
+  int           best;
+
+  for (int size_index = 0; size_index < SEPARATE_KEYS; size_index++) begin
+    separate_counts[size_index]     = 0;
+    separate_data_keys[size_index]  = '0;
+    separate_guard_keys[size_index] = '0;
+    for (int amount = 0; amount < 4; amount++) tally[size_index][amount] = 0;
+  end
+
+  // two passes: tally the amounts, then keep the requests of the most common one
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int request = 0; request < request_count; request++) begin
+      if (!clean_request(request, 1, 1)) continue;
+      signature = u_fetch.payload(KIND_KEY, requests[request][111:80]);
+      layout    = u_fetch.payload(KIND_LAYOUT, signature[125:94]);
+      data      = u_fetch.payload(KIND_KEY, signature[93:62]);
+      guard     = u_fetch.payload(KIND_KEY, signature[61:30]);
+      if (signature[127:126] != 2'd2 || !layout[2] || data[127:126] != 2'd1 ||
+          guard[127:126] != 2'd1 || data[125:121] != 5'd12 || guard[125:121] != 5'd12)
+        continue;
+      size = int'(layout[1:0]);
+      if (separate_data_keys[size] == 0) begin
+        separate_data_keys[size]  = signature[93:62];
+        separate_guard_keys[size] = signature[61:30];
+      end
+      if (separate_data_keys[size] != signature[93:62] ||
+          separate_guard_keys[size] != signature[61:30])
+        continue;
+      offset     = requests[request][79:16];
+      block      = layout[0] ? 64'd4096 : 64'd512;
+      guard_size = layout[1] ? 64'd16 : 64'd8;
+      data_page  = 32'(({43'h0, data[48:32], 4'h0} + offset) >> 12);
+      guard_page = 32'(({43'h0, guard[48:32], 4'h0} + (offset / block) * guard_size) >> 12);
+      difference = 2'(data_page - guard_page);
+      if (pass == 0) begin
+        tally[size][difference]++;
+      end else begin
+        best = 0;
+        for (int amount = 1; amount < 4; amount++)
+          if (tally[size][amount] > tally[size][best]) best = amount;
+        if (int'(difference) == best && separate_counts[size] < SEPARATE_MOST) begin
+          separate_offsets[size] = 2'(best);
+          separate_requests[size][separate_counts[size]] = request;
+          separate_counts[size]++;
+        end
+      end
+    end
+  end
+
+  for (int size_index = 0; size_index < SEPARATE_KEYS; size_index++) begin
+    if (separate_counts[size_index] == 0) begin
+      bench_error($sformatf("separate guards: case layouts lacks a one-pair request with block and guard size %0d over direct keys with 4 KiB pages",
+                            size_index));
+      return 1'b0;
+    end
+    data  = u_fetch.payload(KIND_KEY, separate_data_keys[size_index]);
+    guard = u_fetch.payload(KIND_KEY, separate_guard_keys[size_index]);
+    separate_data_lists[size_index]  = data[120:89];
+    separate_guard_lists[size_index] = guard[120:89];
+    separate_data_pages[size_index]  = 0;
+    separate_guard_pages[size_index] = 0;
+    while (separate_data_pages[size_index] < SEPARATE_SPAN &&
+           u_fetch.has_item(KIND_TRANSLATION,
+                            data[120:89] + 32'(separate_data_pages[size_index])))
+      separate_data_pages[size_index]++;
+    while (separate_guard_pages[size_index] < SEPARATE_SPAN &&
+           u_fetch.has_item(KIND_TRANSLATION,
+                            guard[120:89] + 32'(separate_guard_pages[size_index])))
+      separate_guard_pages[size_index]++;
+    if (separate_data_pages[size_index] > SEPARATE_GUARD_AT ||
+        separate_guard_pages[size_index] > SEPARATE_SPAN - SEPARATE_GUARD_AT - 4) begin
+      bench_error($sformatf("separate guards: keys %h and %h have %0d and %0d pages, more than a span holds",
+                            separate_data_keys[size_index], separate_guard_keys[size_index],
+                            separate_data_pages[size_index], separate_guard_pages[size_index]));
+      return 1'b0;
+    end
+  end
+  for (int id = 0; id < SEPARATE_KEYS * SEPARATE_SPAN; id++)
+    if (u_fetch.has_item(KIND_TRANSLATION, SEPARATE_LISTS + 32'(id))) begin
+      bench_error($sformatf("separate guards: translation %h already in case layouts",
+                            SEPARATE_LISTS + 32'(id)));
+      return 1'b0;
+    end
+  return 1'b1;
+endfunction
+
+// Copies every page of the chosen data and guard keys to the key's span and points the keys at
+// the copies. The frames are unchanged, so the expected pairs stay those of the case.
+function automatic void separate_move_lists(input bit one_bank);
+  logic [127:0] context_word;
+  logic [175:0] word;
+  logic [31:0]  data_list;
+  logic [31:0]  guard_list;
+
+  for (int size_index = 0; size_index < SEPARATE_KEYS; size_index++) begin
+    data_list  = SEPARATE_LISTS + 32'(size_index * SEPARATE_SPAN);
+    guard_list = data_list + 32'(SEPARATE_GUARD_AT) + 32'(separate_offsets[size_index]) +
+                 (one_bank ? 32'd0 : 32'd1);
+    for (int page = 0; page < separate_data_pages[size_index]; page++) begin
+      word = u_fetch.item_word(KIND_TRANSLATION, separate_data_lists[size_index] + 32'(page));
+      u_fetch.put_item(KIND_TRANSLATION, data_list + 32'(page), word[167:160], word[127:0]);
+    end
+    for (int page = 0; page < separate_guard_pages[size_index]; page++) begin
+      word = u_fetch.item_word(KIND_TRANSLATION, separate_guard_lists[size_index] + 32'(page));
+      u_fetch.put_item(KIND_TRANSLATION, guard_list + 32'(page), word[167:160], word[127:0]);
+    end
+    word = u_fetch.item_word(KIND_KEY, separate_data_keys[size_index]);
+    context_word = word[127:0];
+    context_word[120:89] = data_list;
+    u_fetch.put_item(KIND_KEY, separate_data_keys[size_index], word[167:160], context_word);
+    word = u_fetch.item_word(KIND_KEY, separate_guard_keys[size_index]);
+    context_word = word[127:0];
+    context_word[120:89] = guard_list;
+    u_fetch.put_item(KIND_KEY, separate_guard_keys[size_index], word[167:160], context_word);
+  end
+endfunction
+
+// Requests are taken in turn from the four keys. The rate counts requests whose last pair was
+// accepted inside the window.
+task automatic separate_stream(input string name, output int rate);
+  int misses_before;
+  int accepted_before;
+  int start;
+  int done;
+  int pairs_inside;
+  int offers;
+
+  core_reset();
+  for (int size_index = 0; size_index < SEPARATE_KEYS; size_index++)
+    for (int index = 0; index < separate_counts[size_index]; index++)
+      play(separate_requests[size_index][index], 1, 4000);
+  misses_before = u_fetch.misses;
+
+  ignore_gaps = 1'b1;
+  offers      = SEPARATE_WARM + SEPARATE_WINDOW;
+  for (int position = 0; position < offers; position++)
+    offer(separate_requests[position % SEPARATE_KEYS]
+                           [(position / SEPARATE_KEYS) % separate_counts[position % SEPARATE_KEYS]],
+          1);
+  step(SEPARATE_WARM);
+  start           = cycle;
+  accepted_before = requests_accepted;
+  step(SEPARATE_WINDOW);
+  if (offer_list.size() == 0)
+    bench_error($sformatf("separate guards, %s: the offers ran out inside the window", name));
+  done         = 0;
+  pairs_inside = 0;
+  foreach (u_pairs.done_cycles[index])
+    if (u_pairs.done_cycles[index] > start && u_pairs.done_cycles[index] <= start + SEPARATE_WINDOW)
+      done++;
+  foreach (u_pairs.pair_cycles[index])
+    if (u_pairs.pair_cycles[index] > start && u_pairs.pair_cycles[index] <= start + SEPARATE_WINDOW)
+      pairs_inside++;
+  $display("separate guards, %s: %0d requests taken, %0d ended and %0d pairs in %0d cycles",
+           name, requests_accepted - accepted_before, done, pairs_inside, SEPARATE_WINDOW);
+  offer_list.delete();
+  wait_quiet(8000);
+  ignore_gaps = 1'b0;
+  if (u_fetch.misses != misses_before)
+    bench_error($sformatf("separate guards, %s: %0d misses after every item was cached, expected none",
+                          name, u_fetch.misses - misses_before));
+  rate = (done * 1000) / SEPARATE_WINDOW;
 endtask
