@@ -75,7 +75,7 @@
       "+test=workload",
       "+test=latency",
       "+test=dr10",
-      "+test=tags",
+      "+test=separate",
       "+test=random"
     ]
   },

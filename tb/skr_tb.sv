@@ -772,7 +772,7 @@ module skr_tb;
       "workload":     test_workload();
       "latency":      test_latency();
       "dr10":         test_dr10();
-      "tags":         test_tags();
+      "separate":     test_separate();
       "random":       test_random();
       default:        bench_error($sformatf("unknown test %s", test_name));
     endcase

@@ -322,6 +322,7 @@ task automatic test_misses();
   miss_drain_order();
   lane_resume();
   layout_miss_before_translation();
+  credit_against_translation_miss();
 endtask
 
 // SHARED IDENTIFIER
@@ -1538,6 +1539,8 @@ task automatic test_resets();
   reset_with_miss_in_buffer();
   double_reset_old_fill();
   core_registers_during_reset();
+  fill_at_core_reset(1);
+  fill_at_core_reset(2);
 endtask
 
 // Misses still waiting in the miss port at a core reset are dropped with their tags.
@@ -2319,7 +2322,6 @@ task automatic test_dr10();
   if (rate < 900)
     bench_error($sformatf("dr10: %0d pairs per 1,000 cycles, expected at least 900", rate));
   check_counters();
-  separate_guard_rate();
 endtask
 
 // RANDOM
@@ -2333,12 +2335,6 @@ task automatic test_random();
 endtask
 
 // MISS TAGS
-task automatic test_tags();
-  credit_against_translation_miss();
-  fill_at_core_reset(1);
-  fill_at_core_reset(2);
-endtask
-
 function automatic bit clean_request(input int request, input int level, input int most);
   logic [191:0] pair;
   int           count;
@@ -2672,7 +2668,7 @@ logic [31:0] separate_guard_lists [SEPARATE_KEYS];
 int          separate_data_pages [SEPARATE_KEYS];
 int          separate_guard_pages [SEPARATE_KEYS];
 
-task automatic separate_guard_rate();
+task automatic test_separate();
   int rates [2];
   int rate;
 
