@@ -75,6 +75,7 @@
       "+test=workload",
       "+test=latency",
       "+test=dr10",
+      "+test=separate",
       "+test=random"
     ]
   },

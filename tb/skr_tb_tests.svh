@@ -322,6 +322,7 @@ task automatic test_misses();
   miss_drain_order();
   lane_resume();
   layout_miss_before_translation();
+  credit_against_translation_miss();
 endtask
 
 // SHARED IDENTIFIER
@@ -1538,6 +1539,8 @@ task automatic test_resets();
   reset_with_miss_in_buffer();
   double_reset_old_fill();
   core_registers_during_reset();
+  fill_at_core_reset(1);
+  fill_at_core_reset(2);
 endtask
 
 // Misses still waiting in the miss port at a core reset are dropped with their tags.
@@ -2329,4 +2332,539 @@ task automatic test_random();
   u_pairs.ready_gen.mode        = READY_RANDOM;
   u_pairs.ready_gen.low_percent = 10;
   run_case("random", 200000);
+endtask
+
+// MISS TAGS
+function automatic bit clean_request(input int request, input int level, input int most);
+  logic [191:0] pair;
+  int           count;
+  count = u_pairs.line_count[request];
+  pair  = u_pairs.expected[u_pairs.first_line[request] + count - 1];
+  return count >= 1 && count <= most && pair[167:164] == 0 && int'(pair[163:162]) == level;
+endfunction
+
+// TAG CREDIT AGAINST A TRANSLATION MISS
+// A signature key S hits while its layout L and data key D miss, 14 miss tags are held by key
+// misses, and one or two lanes on a direct key A walk onto pages missing from the PTC. The lane
+// translation misses are granted between S's credit check at K1 and its misses at W2, so they
+// must leave the two free tags to L and D, or wait. Every item must be missed exactly once, no
+// index may leave twice while outstanding, and every request must end once the fills return.
+// Distances are counted in edges between handshakes. The rounds with two walks put the second
+// walk 9 to 12 edges ahead of S, where both lane misses can fall inside S's window.
+localparam int CREDIT_HELD    = 14;
+localparam int CREDIT_HOLD    = 150;    // cycles from S's handshake to the release of the fills
+localparam int CREDIT_FINISH  = 3000;
+
+task automatic credit_against_translation_miss();
+  int           signature_request;
+  int           direct_request;
+  int           walk_requests [2];
+  int           cold_requests [CREDIT_HELD];
+  logic [31:0]  cold_keys [CREDIT_HELD];
+  logic [31:0]  walk_pages [2];
+  logic [31:0]  direct_key;
+  logic [127:0] signature;
+  logic [127:0] layout;
+  logic [127:0] data;
+  logic [127:0] direct;
+  logic [31:0]  layout_id;
+  logic [31:0]  data_key;
+  logic [31:0]  key;
+  logic [31:0]  fresh;
+  logic [175:0] word;
+  logic [32:0]  page;
+  bit           set_used [256];
+  bit           clash;
+  int           found;
+  int           walks [9]     = '{1, 2, 2, 2, 2, 2, 2, 2, 2};
+  int           spacings [9]  = '{0, 3, 3, 3, 3, 4, 4, 4, 4};
+  int           distances [9] = '{8, 12, 13, 14, 15, 13, 14, 15, 16};
+
+  set_latency(0, 0, 1'b0);
+  u_fetch.ready_gen.mode = READY_HIGH;
+  u_pairs.ready_gen.mode = READY_HIGH;
+  core_reset();
+  load_case("random");
+
+  // S: one pair, interleaved layout over a direct key
+  signature_request = -1;
+  for (int request = 0; request < request_count && signature_request < 0; request++) begin
+    if (!clean_request(request, 1, 1)) continue;
+    signature = u_fetch.payload(KIND_KEY, requests[request][111:80]);
+    layout    = u_fetch.payload(KIND_LAYOUT, signature[125:94]);
+    data      = u_fetch.payload(KIND_KEY, signature[93:62]);
+    if (signature[127:126] == 2'd2 && !layout[2] && data[127:126] == 2'd1)
+      signature_request = request;
+  end
+  if (signature_request < 0) begin
+    bench_error("credit: case random lacks a one-pair request on an interleaved layout over a direct key");
+    return;
+  end
+  signature = u_fetch.payload(KIND_KEY, requests[signature_request][111:80]);
+  layout_id = signature[125:94];
+  data_key  = signature[93:62];
+
+  // A: 4 KiB pages, one request to cache it and two that start on pages it leaves out
+  direct_request = -1;
+  for (int request = 0; request < request_count && direct_request < 0; request++) begin
+    key    = requests[request][111:80];
+    direct = u_fetch.payload(KIND_KEY, key);
+    if (!clean_request(request, 0, 8) || direct[125:121] != 5'd12 || key == data_key) continue;
+    found = 0;
+    for (int other = 0; other < request_count && found < 2; other++) begin
+      if (other == request || requests[other][111:80] != key || !clean_request(other, 0, 8))
+        continue;
+      page  = first_translation(other);
+      clash = page[31:0] == first_translation(signature_request);
+      for (int line = 0; line < u_pairs.line_count[request]; line++)
+        if (pair_translation(request, line) == page[31:0]) clash = 1'b1;
+      if (found == 1 && walk_pages[0] == page[31:0]) clash = 1'b1;
+      if (clash) continue;
+      walk_requests[found] = other;
+      walk_pages[found]    = page[31:0];
+      found++;
+    end
+    if (found == 2) direct_request = request;
+  end
+  if (direct_request < 0) begin
+    bench_error("credit: case random lacks a direct key with 4 KiB pages and three requests on distinct pages");
+    return;
+  end
+  direct_key = requests[direct_request][111:80];
+
+  // Each held request gets a copy of its key in a KCC set of its own, so nothing it fills can
+  // evict S, D or A.
+  set_used[direct_key[7:0]]                        = 1'b1;
+  set_used[requests[signature_request][87:80]]     = 1'b1;
+  set_used[data_key[7:0]]                          = 1'b1;
+  found = 0;
+  for (int request = 0; request < request_count && found < CREDIT_HELD; request++) begin
+    key = requests[request][111:80];
+    if (!clean_request(request, 0, 4) || key == direct_key || key == data_key) continue;
+    fresh = {16'hC7ED, 8'(found), 8'h00};
+    while (set_used[fresh[7:0]]) fresh[7:0] = fresh[7:0] + 8'd1;
+    if (u_fetch.has_item(KIND_KEY, fresh)) begin
+      bench_error($sformatf("credit: key %h already in case random", fresh));
+      return;
+    end
+    set_used[fresh[7:0]] = 1'b1;
+    word = u_fetch.item_word(KIND_KEY, key);
+    u_fetch.put_item(KIND_KEY, fresh, word[167:160], word[127:0]);
+    requests[request][111:80] = fresh;
+    cold_requests[found]      = request;
+    cold_keys[found]          = fresh;
+    found++;
+  end
+  if (found < CREDIT_HELD) begin
+    bench_error($sformatf("credit: case random has %0d short level-0 requests off keys A and D, %0d needed",
+                          found, CREDIT_HELD));
+    return;
+  end
+
+  foreach (walks[round])
+    credit_round(walks[round], spacings[round], distances[round], signature_request,
+                 direct_request,
+                 walk_requests, walk_pages, cold_requests, cold_keys, layout_id, data_key);
+  check_counters();
+endtask
+
+task automatic credit_round(input int walks, input int spacing, input int distance,
+                            input int signature_request,
+                            input int direct_request, input int walk_requests [2],
+                            input logic [31:0] walk_pages [2],
+                            input int cold_requests [CREDIT_HELD],
+                            input logic [31:0] cold_keys [CREDIT_HELD],
+                            input logic [31:0] layout_id, input logic [31:0] data_key);
+  string name;
+  int    waited;
+  int    seen;
+
+  if (walks > 1)
+    name = $sformatf("credit, walks %0d edges apart, S %0d edges after the first", spacing,
+                     distance);
+  else
+    name = $sformatf("credit, one walk, S %0d edges after it", distance);
+
+  // S and A cached, then L, D and the walks' first pages dropped
+  core_reset();
+  play(direct_request, 1, 4000);
+  play(signature_request, 1, 4000);
+  u_axi.expect_write(REG_INV_LAYOUT, layout_id, 4'hF, ORDER_TOGETHER, RESP_OKAY);
+  u_axi.expect_write(REG_INV_KEY, data_key, 4'hF, ORDER_TOGETHER, RESP_OKAY);
+  for (int walk = 0; walk < walks; walk++)
+    u_axi.expect_write(REG_INV_TRANSLATION, walk_pages[walk], 4'hF, ORDER_TOGETHER, RESP_OKAY);
+
+  // 14 tags held
+  u_fetch.clear_item_counts();
+  u_fetch.hold_new = 1'b1;
+  ignore_gaps      = 1'b1;
+  foreach (cold_requests[index]) offer(cold_requests[index], 1);
+  wait_offered(400);
+  wait_until_outstanding(CREDIT_HELD, 400);
+  step(4);
+  if (u_fetch.tags_in_use() != CREDIT_HELD) begin
+    bench_error($sformatf("%s: %0d tags in use after the held requests, expected %0d (%s)", name,
+                          u_fetch.tags_in_use(), CREDIT_HELD, u_fetch.record_summary()));
+    u_fetch.hold_new = 1'b0;
+    ignore_gaps      = 1'b0;
+    return;
+  end
+
+  // walks, then S
+  offer(walk_requests[0], 1);
+  if (walks > 1) begin
+    step(spacing);
+    offer(walk_requests[1], 1);
+    step(distance - spacing);
+  end else begin
+    step(distance);
+  end
+  offer(signature_request, 1);
+  wait_offered(400);
+  if (accept_cycle[signature_request] - accept_cycle[walk_requests[0]] != distance)
+    bench_error($sformatf("%s: S taken %0d edges after the first walk", name,
+                          accept_cycle[signature_request] - accept_cycle[walk_requests[0]]));
+  step(CREDIT_HOLD);
+  u_fetch.hold_new = 1'b0;
+
+  waited = 0;
+  while ((u_pairs.active_count > 0 || !u_fetch.idle() || miss_valid) && waited < CREDIT_FINISH) begin
+    step(1);
+    waited++;
+  end
+  ignore_gaps = 1'b0;
+
+  // one miss for each missing item
+  if (u_fetch.item_miss_count(KIND_LAYOUT, layout_id) != 1)
+    bench_error($sformatf("%s: layout %h of S missed %0d times, expected once", name, layout_id,
+                          u_fetch.item_miss_count(KIND_LAYOUT, layout_id)));
+  if (u_fetch.item_miss_count(KIND_KEY, data_key) != 1)
+    bench_error($sformatf("%s: data key %h of S missed %0d times, expected once", name, data_key,
+                          u_fetch.item_miss_count(KIND_KEY, data_key)));
+  for (int walk = 0; walk < walks; walk++)
+    if (u_fetch.item_miss_count(KIND_TRANSLATION, walk_pages[walk]) != 1)
+      bench_error($sformatf("%s: translation %h of walk %0d missed %0d times, expected once", name,
+                            walk_pages[walk], walk,
+                            u_fetch.item_miss_count(KIND_TRANSLATION, walk_pages[walk])));
+  foreach (cold_keys[index])
+    if (u_fetch.item_miss_count(KIND_KEY, cold_keys[index]) != 1)
+      bench_error($sformatf("%s: held key %h missed %0d times, expected once", name,
+                            cold_keys[index], u_fetch.item_miss_count(KIND_KEY, cold_keys[index])));
+  seen = 0;
+  foreach (u_fetch.item_misses[item]) begin
+    seen++;
+    if (u_fetch.item_misses[item] != 1)
+      bench_error($sformatf("%s: kind %0d identifier %h missed %0d times, expected once", name,
+                            item[33:32], item[31:0], u_fetch.item_misses[item]));
+  end
+
+  // every request ended
+  if (u_pairs.active_count > 0)
+    bench_error($sformatf("%s: %0d requests unfinished %0d cycles after the fills were released:%s; fetch %s",
+                          name, u_pairs.active_count, CREDIT_FINISH, u_pairs.active_summary(),
+                          u_fetch.record_summary()));
+  $display("%s: %0d items missed once each, S ended at edge %0d, %0d after its handshake",
+           name, seen, u_pairs.tag_done[request_tag[signature_request]],
+           u_pairs.tag_done[request_tag[signature_request]] - accept_cycle[signature_request]);
+endtask
+
+// FILL AT A CORE RESET
+// rst_n falls between two clk edges, and a transfer can still complete at the two edges after
+// it. A translation fill taken at either edge answers its outstanding miss, so once the sweep
+// has ended MISS_STATUS must show no tag in use and the next epoch.
+task automatic fill_at_core_reset(input int fill_edge);
+  string       name;
+  int          request;
+  logic [32:0] page;
+  logic [31:0] miss_status;
+  logic [1:0]  epoch_before;
+  int          first_edge;
+  int          taken_edge;
+
+  name = $sformatf("fill at edge %0d of a core reset", fill_edge);
+  set_latency(0, 0, 1'b0);
+  u_fetch.ready_gen.mode = READY_HIGH;
+  u_pairs.ready_gen.mode = READY_HIGH;
+  core_reset();
+  load_case("examples");
+  request = first_clean_request(0, 1, 64);
+  page    = first_translation(request);
+  if (request < 0 || page[32]) begin
+    bench_error("fill at a core reset: case examples lacks a level-0 request");
+    return;
+  end
+
+  // one translation miss outstanding, its fill held
+  play(request, 1, 4000);
+  u_axi.expect_write(REG_INV_TRANSLATION, page[31:0], 4'hF, ORDER_TOGETHER, RESP_OKAY);
+  u_fetch.fill_cycles.delete();
+  u_fetch.fill_words.delete();
+  u_fetch.hold_new = 1'b1;
+  offer(request, 1);
+  wait_until_outstanding(1, 400);
+  step(4);
+  if (!u_fetch.is_outstanding(KIND_TRANSLATION, page[31:0]) || u_fetch.tags_in_use() != 1) begin
+    bench_error($sformatf("%s: start state not reached, expected translation %h alone outstanding (%s)",
+                          name, page[31:0], u_fetch.record_summary()));
+    u_fetch.hold_new = 1'b0;
+    return;
+  end
+  epoch_before = u_fetch.epoch;
+
+  // The fill is raised at the falling edge ahead of the edge that should take it.
+  u_fetch.reset_fills = 1'b1;
+  if (fill_edge == 1) u_fetch.release_item(KIND_TRANSLATION, page[31:0]);
+  assert_resets(1'b1, 1'b0);
+  first_edge = cycle;
+  if (fill_edge == 2) u_fetch.release_item(KIND_TRANSLATION, page[31:0]);
+  step(5);
+  release_resets(1'b1, 1'b0);
+  u_fetch.reset_fills = 1'b0;
+  u_fetch.hold_new    = 1'b0;
+  wait_core_ready();
+
+  taken_edge = -1;
+  foreach (u_fetch.fill_cycles[position])
+    if (u_fetch.fill_words[position][159:158] == KIND_TRANSLATION)
+      taken_edge = u_fetch.fill_cycles[position] - first_edge + 1;
+  if (taken_edge != fill_edge) begin
+    bench_error($sformatf("%s: translation fill taken at edge %0d after rst_n fell, expected %0d",
+                          name, taken_edge, fill_edge));
+    return;
+  end
+  read_register(REG_MISS_STATUS, miss_status);
+  if (miss_status[4:0] != 5'd0 || miss_status[9:8] != epoch_before + 2'd1)
+    bench_error($sformatf("%s: MISS_STATUS %h after the sweep, %0d tags in use in epoch %0d; expected no tag in use in epoch %0d",
+                          name, miss_status, miss_status[4:0], miss_status[9:8],
+                          epoch_before + 2'd1));
+  $display("%s: MISS_STATUS %h after the sweep", name, miss_status);
+  play(request, 1, 4000);
+  check_counters();
+endtask
+
+// SEPARATE GUARD RATE
+// Single-block requests on four signature keys with separate guard keys, one for each block and
+// guard size, offered in every cycle with every item cached. The rate is measured twice, with the
+// page lists of the data and guard keys moved so that the data and guard translations of every
+// request fall in one PTC bank, and then in different banks. The lower rate is the figure. Each
+// key keeps the requests whose data and guard pages differ by one amount modulo 4, since one
+// page list offset can put only those in one bank. The moved lists take PTC entries of their own.
+localparam int          SEPARATE_KEYS     = 4;
+localparam int          SEPARATE_MOST     = 8;      // requests kept per key
+localparam int          SEPARATE_WARM     = 400;
+localparam int          SEPARATE_WINDOW   = 3000;
+localparam int          SEPARATE_GOAL     = 333;    // one request every three cycles
+localparam logic [31:0] SEPARATE_LISTS    = 32'h3A5C_0000;
+localparam int          SEPARATE_SPAN     = 256;    // translation identifiers per key
+localparam int          SEPARATE_GUARD_AT = 128;    // guard list offset inside the span
+
+int          separate_requests [SEPARATE_KEYS][SEPARATE_MOST];
+int          separate_counts [SEPARATE_KEYS];
+logic [1:0]  separate_offsets [SEPARATE_KEYS];
+logic [31:0] separate_data_keys [SEPARATE_KEYS];
+logic [31:0] separate_guard_keys [SEPARATE_KEYS];
+logic [31:0] separate_data_lists [SEPARATE_KEYS];
+logic [31:0] separate_guard_lists [SEPARATE_KEYS];
+int          separate_data_pages [SEPARATE_KEYS];
+int          separate_guard_pages [SEPARATE_KEYS];
+
+task automatic test_separate();
+  int rates [2];
+  int rate;
+
+  set_latency(0, 4, 1'b0);
+  u_fetch.ready_gen.mode = READY_HIGH;
+  u_pairs.ready_gen.mode = READY_HIGH;
+  core_reset();
+  load_case("layouts");
+  if (!separate_choose()) return;
+  for (int banks = 0; banks < 2; banks++) begin
+    separate_move_lists(banks == 0);
+    separate_stream(banks == 0 ? "one bank" : "two banks", rates[banks]);
+  end
+  rate = rates[0] < rates[1] ? rates[0] : rates[1];
+  $display("FIGURE sep_requests_per_kcycle %0d", rate);
+  if (rate < SEPARATE_GOAL)
+    bench_error($sformatf("separate guards: %0d requests per 1,000 cycles (%0d with data and guard translations in one PTC bank, %0d in two), expected at least %0d",
+                          rate, rates[0], rates[1], SEPARATE_GOAL));
+  check_counters();
+endtask
+
+// One key for each block and guard size, each with its one-pair clean requests whose data and
+// guard pages differ by the most common amount modulo 4.
+function automatic bit separate_choose();
+  logic [127:0] signature;
+  logic [127:0] layout;
+  logic [127:0] data;
+  logic [127:0] guard;
+  logic [63:0]  offset;
+  logic [63:0]  block;
+  logic [63:0]  guard_size;
+  logic [31:0]  data_page;
+  logic [31:0]  guard_page;
+  logic [1:0]   difference;
+  int           size;
+  int           tally [SEPARATE_KEYS][4];
+  int           best;
+
+  for (int size_index = 0; size_index < SEPARATE_KEYS; size_index++) begin
+    separate_counts[size_index]     = 0;
+    separate_data_keys[size_index]  = '0;
+    separate_guard_keys[size_index] = '0;
+    for (int amount = 0; amount < 4; amount++) tally[size_index][amount] = 0;
+  end
+
+  // two passes: tally the amounts, then keep the requests of the most common one
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int request = 0; request < request_count; request++) begin
+      if (!clean_request(request, 1, 1)) continue;
+      signature = u_fetch.payload(KIND_KEY, requests[request][111:80]);
+      layout    = u_fetch.payload(KIND_LAYOUT, signature[125:94]);
+      data      = u_fetch.payload(KIND_KEY, signature[93:62]);
+      guard     = u_fetch.payload(KIND_KEY, signature[61:30]);
+      if (signature[127:126] != 2'd2 || !layout[2] || data[127:126] != 2'd1 ||
+          guard[127:126] != 2'd1 || data[125:121] != 5'd12 || guard[125:121] != 5'd12)
+        continue;
+      size = int'(layout[1:0]);
+      if (separate_data_keys[size] == 0) begin
+        separate_data_keys[size]  = signature[93:62];
+        separate_guard_keys[size] = signature[61:30];
+      end
+      if (separate_data_keys[size] != signature[93:62] ||
+          separate_guard_keys[size] != signature[61:30])
+        continue;
+      offset     = requests[request][79:16];
+      block      = layout[0] ? 64'd4096 : 64'd512;
+      guard_size = layout[1] ? 64'd16 : 64'd8;
+      data_page  = 32'(({43'h0, data[48:32], 4'h0} + offset) >> 12);
+      guard_page = 32'(({43'h0, guard[48:32], 4'h0} + (offset / block) * guard_size) >> 12);
+      difference = 2'(data_page - guard_page);
+      if (pass == 0) begin
+        tally[size][difference]++;
+      end else begin
+        best = 0;
+        for (int amount = 1; amount < 4; amount++)
+          if (tally[size][amount] > tally[size][best]) best = amount;
+        if (int'(difference) == best && separate_counts[size] < SEPARATE_MOST) begin
+          separate_offsets[size] = 2'(best);
+          separate_requests[size][separate_counts[size]] = request;
+          separate_counts[size]++;
+        end
+      end
+    end
+  end
+
+  for (int size_index = 0; size_index < SEPARATE_KEYS; size_index++) begin
+    if (separate_counts[size_index] == 0) begin
+      bench_error($sformatf("separate guards: case layouts lacks a one-pair request with block and guard size %0d over direct keys with 4 KiB pages",
+                            size_index));
+      return 1'b0;
+    end
+    data  = u_fetch.payload(KIND_KEY, separate_data_keys[size_index]);
+    guard = u_fetch.payload(KIND_KEY, separate_guard_keys[size_index]);
+    separate_data_lists[size_index]  = data[120:89];
+    separate_guard_lists[size_index] = guard[120:89];
+    separate_data_pages[size_index]  = 0;
+    separate_guard_pages[size_index] = 0;
+    while (separate_data_pages[size_index] < SEPARATE_SPAN &&
+           u_fetch.has_item(KIND_TRANSLATION,
+                            data[120:89] + 32'(separate_data_pages[size_index])))
+      separate_data_pages[size_index]++;
+    while (separate_guard_pages[size_index] < SEPARATE_SPAN &&
+           u_fetch.has_item(KIND_TRANSLATION,
+                            guard[120:89] + 32'(separate_guard_pages[size_index])))
+      separate_guard_pages[size_index]++;
+    if (separate_data_pages[size_index] > SEPARATE_GUARD_AT ||
+        separate_guard_pages[size_index] > SEPARATE_SPAN - SEPARATE_GUARD_AT - 4) begin
+      bench_error($sformatf("separate guards: keys %h and %h have %0d and %0d pages, more than a span holds",
+                            separate_data_keys[size_index], separate_guard_keys[size_index],
+                            separate_data_pages[size_index], separate_guard_pages[size_index]));
+      return 1'b0;
+    end
+  end
+  for (int id = 0; id < SEPARATE_KEYS * SEPARATE_SPAN; id++)
+    if (u_fetch.has_item(KIND_TRANSLATION, SEPARATE_LISTS + 32'(id))) begin
+      bench_error($sformatf("separate guards: translation %h already in case layouts",
+                            SEPARATE_LISTS + 32'(id)));
+      return 1'b0;
+    end
+  return 1'b1;
+endfunction
+
+// Copies every page of the chosen data and guard keys to the key's span and points the keys at
+// the copies. The frames are unchanged, so the expected pairs stay those of the case.
+function automatic void separate_move_lists(input bit one_bank);
+  logic [127:0] context_word;
+  logic [175:0] word;
+  logic [31:0]  data_list;
+  logic [31:0]  guard_list;
+
+  for (int size_index = 0; size_index < SEPARATE_KEYS; size_index++) begin
+    data_list  = SEPARATE_LISTS + 32'(size_index * SEPARATE_SPAN);
+    guard_list = data_list + 32'(SEPARATE_GUARD_AT) + 32'(separate_offsets[size_index]) +
+                 (one_bank ? 32'd0 : 32'd1);
+    for (int page = 0; page < separate_data_pages[size_index]; page++) begin
+      word = u_fetch.item_word(KIND_TRANSLATION, separate_data_lists[size_index] + 32'(page));
+      u_fetch.put_item(KIND_TRANSLATION, data_list + 32'(page), word[167:160], word[127:0]);
+    end
+    for (int page = 0; page < separate_guard_pages[size_index]; page++) begin
+      word = u_fetch.item_word(KIND_TRANSLATION, separate_guard_lists[size_index] + 32'(page));
+      u_fetch.put_item(KIND_TRANSLATION, guard_list + 32'(page), word[167:160], word[127:0]);
+    end
+    word = u_fetch.item_word(KIND_KEY, separate_data_keys[size_index]);
+    context_word = word[127:0];
+    context_word[120:89] = data_list;
+    u_fetch.put_item(KIND_KEY, separate_data_keys[size_index], word[167:160], context_word);
+    word = u_fetch.item_word(KIND_KEY, separate_guard_keys[size_index]);
+    context_word = word[127:0];
+    context_word[120:89] = guard_list;
+    u_fetch.put_item(KIND_KEY, separate_guard_keys[size_index], word[167:160], context_word);
+  end
+endfunction
+
+// Requests are taken in turn from the four keys. The rate counts requests whose last pair was
+// accepted inside the window.
+task automatic separate_stream(input string name, output int rate);
+  int misses_before;
+  int accepted_before;
+  int start;
+  int done;
+  int pairs_inside;
+  int offers;
+
+  core_reset();
+  for (int size_index = 0; size_index < SEPARATE_KEYS; size_index++)
+    for (int index = 0; index < separate_counts[size_index]; index++)
+      play(separate_requests[size_index][index], 1, 4000);
+  misses_before = u_fetch.misses;
+
+  ignore_gaps = 1'b1;
+  offers      = SEPARATE_WARM + SEPARATE_WINDOW;
+  for (int position = 0; position < offers; position++)
+    offer(separate_requests[position % SEPARATE_KEYS]
+                           [(position / SEPARATE_KEYS) % separate_counts[position % SEPARATE_KEYS]],
+          1);
+  step(SEPARATE_WARM);
+  start           = cycle;
+  accepted_before = requests_accepted;
+  step(SEPARATE_WINDOW);
+  if (offer_list.size() == 0)
+    bench_error($sformatf("separate guards, %s: the offers ran out inside the window", name));
+  done         = 0;
+  pairs_inside = 0;
+  foreach (u_pairs.done_cycles[index])
+    if (u_pairs.done_cycles[index] > start && u_pairs.done_cycles[index] <= start + SEPARATE_WINDOW)
+      done++;
+  foreach (u_pairs.pair_cycles[index])
+    if (u_pairs.pair_cycles[index] > start && u_pairs.pair_cycles[index] <= start + SEPARATE_WINDOW)
+      pairs_inside++;
+  $display("separate guards, %s: %0d requests taken, %0d ended and %0d pairs in %0d cycles",
+           name, requests_accepted - accepted_before, done, pairs_inside, SEPARATE_WINDOW);
+  offer_list.delete();
+  wait_quiet(8000);
+  ignore_gaps = 1'b0;
+  if (u_fetch.misses != misses_before)
+    bench_error($sformatf("separate guards, %s: %0d misses after every item was cached, expected none",
+                          name, u_fetch.misses - misses_before));
+  rate = (done * 1000) / SEPARATE_WINDOW;
 endtask
