@@ -414,8 +414,8 @@ module skr_seq #(
   logic [3:0] drain_index;
   logic       drain;
 
-  // Pending tags are drained in rotating order from the one after the last sent, because a fixed
-  // order lets a high index wait without bound behind low ones that keep being reused.
+  // Pending tags move to the miss port in rotating order from the one after the tag moved last,
+  // since a fixed order lets a high index wait without bound behind low ones that keep being reused.
   logic [3:0]  drain_last;
   logic [15:0] drain_after;
 

@@ -866,10 +866,10 @@ endtask
 
 // LAYOUT MISS BEFORE TRANSLATION
 // A level-1 request whose layout misses meets a level-0 walk that steps onto a page missing from
-// the PTC. Every other item is cached, every miss tag is free and tag 0 was the last one sent. No
+// the PTC. Every other item is cached, every miss tag is free and tag 0 was the last one moved. No
 // translation miss is granted in a cycle in which a layout lookup misses, so the two misses take
 // tags 0 and 1 in different cycles, and the miss on tag 0 must leave first. Had both taken their
-// tags in one cycle, tag 1 would leave first, since it lies above the tag sent last. The level-1
+// tags in one cycle, tag 1 would leave first, since it lies above the tag moved last. The level-1
 // request is moved over a sweep of edges after the walk, so that its layout miss falls before, on
 // and after the cycle of the walk's translation miss. The layout miss reaches the port 7 edges
 // after its request and the translation miss 15 edges after the walk, so the two meet near an
@@ -920,7 +920,7 @@ task automatic layout_miss_before_translation();
   for (int offset = LAYOUT_OFFSET_FIRST; offset <= LAYOUT_OFFSET_LAST; offset++) begin
     expected++;
 
-    // One translation miss alone leaves every tag free and tag 0 the last one sent.
+    // One translation miss alone leaves every tag free and tag 0 the last one moved.
     u_axi.expect_write(REG_INV_TRANSLATION, page, 4'hF, ORDER_TOGETHER, RESP_OKAY);
     u_fetch.miss_cycles.delete();
     u_fetch.miss_words.delete();
