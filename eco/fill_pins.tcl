@@ -287,6 +287,18 @@ foreach name $fill_nets {
 if {$outside} { error "$outside fill wire shapes reach within 1 um of the window's edge" }
 check_antennas -report_file $out/fill_pins_antennas.rpt
 
+# DRC OF THE WINDOW
+# The router saw the held nets only as special wires, and in run e04 one fill wire shorted a held
+# net on M2 (fill_data[34]), which only sign-off's routing check found. The window is checked
+# again with every wire restored.
+drt::check_drc -box [list $window_x0 $window_y0 $window_x1 $window_y1] -output_file $out/fill_pins_window_drc.rpt
+set window_markers 0
+set handle [open $out/fill_pins_window_drc.rpt]
+foreach line [split [read $handle] \n] { if {[string match "violation type:*" [string trim $line]]} { incr window_markers } }
+close $handle
+puts "ECO window check: $window_markers violations with every wire restored"
+if {$window_markers} { error "$window_markers violations in the window after the fill nets were routed (fill_pins_window_drc.rpt)" }
+
 # WIRE LENGTH OF THE MOVED NETS
 set lengths [fill_lengths $out/fill_pins_wires.csv]
 set total 0.0

@@ -681,6 +681,57 @@ dict for {name slew} $slew_before {
 note [format "slew: %d nets above %.0f ps, %d drivers swapped, %d nets left" [dict size $slew_before] $slew_bound \
   $slew_swaps $slew_left]
 
+# CLOCK SLEW
+# Sign-off holds register clock pins to 60 ps at TT, about 66 ps at SS on these routes. The tree
+# stage sizes clock drivers on its own estimate, and a register hung on a branch net of a BUFx16f,
+# the largest clock buffer, can stay above it. The driver of each register clock pin above the
+# bound takes its SLVT flavour, judged at the pins of every register below it.
+set clock_slew_bound 62.0              ;# ps at SS
+set clock_slew_swaps 0
+set clock_slew_left 0
+set clock_slew_worst 0.0
+foreach inst [$block getInsts] {
+  set clock_term [$inst findITerm CLK]
+  if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} continue
+  set clock_pin [get_pins "[$inst getName]/CLK"]
+  set slew [get_property $clock_pin slew_max]
+  if {$slew <= $clock_slew_bound} continue
+  set driver NULL
+  foreach term [[$clock_term getNet] getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+  set fixed 0
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set from [[$driver getMaster] getName]
+    set target [regsub {_ASAP7_75t_\w+$} $from {_ASAP7_75t_SL}]
+    if {$target ne $from && [dict exists $masters $target]} {
+      set pins [clocked_pins $driver]
+      set pins_before [pin_slacks $pins]
+      $driver swapMaster [dict get $masters $target]
+      set keep [expr {[get_property $clock_pin slew_max] < $slew - $min_gain}]
+      foreach before $pins_before after [pin_slacks $pins] {
+        lassign $before setup_before hold_before
+        lassign $after setup_after hold_after
+        if {[string is double -strict $setup_after] && $setup_after < min($setup_before, $setup_margin) - $min_gain} { set keep 0; break }
+        if {[string is double -strict $hold_after] && $hold_after < min($hold_before, $hold_margin) - $min_gain} { set keep 0; break }
+      }
+      if {$keep} {
+        if {[flavour $from] ne "SL"} { incr slvt_cells }
+        lappend moves [list [$driver getName] $from $target "clock slew"]
+        incr clock_slew_swaps
+        set fixed [expr {[get_property $clock_pin slew_max] <= $clock_slew_bound}]
+      } else {
+        $driver swapMaster [dict get $masters $from]
+      }
+    }
+  }
+  if {!$fixed} {
+    incr clock_slew_left
+    set clock_slew_worst [expr {max($clock_slew_worst, [get_property $clock_pin slew_max])}]
+    puts [format "REPAIR   clock slew %.1f ps at %s left" [get_property $clock_pin slew_max] [$inst getName]]
+  }
+}
+note [format "clock slew: %d drivers swapped, %d register clock pins left above %.0f ps (worst %.1f ps)" \
+  $clock_slew_swaps $clock_slew_left $clock_slew_bound $clock_slew_worst]
+
 set figures_swapped [timing_figures]
 set flavours_swapped [count_flavours]
 report_figures swapped $figures_swapped
