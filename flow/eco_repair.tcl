@@ -569,6 +569,16 @@ proc repair_clock_buffers {check target} {
             }
           }
         }
+        # For setup the capturing register comes next, since a faster flavour needs less setup time.
+        set capture_cell [get_cells -of_objects $endpoint]
+        set from [[$capture getMaster] getName]
+        if {!$moved && $check eq "max" && [dict exists $::register_alternatives $from]} {
+          set rank [dict get $flavour_rank [flavour $from]]
+          foreach name [dict get $::register_alternatives $from] {
+            if {[dict get $flavour_rank [flavour $name]] <= $rank} continue
+            if {[try_swap $capture_cell $name $endpoint "capture setup"]} { set moved 1; break }
+          }
+        }
         foreach candidate $candidates {
           if {$moved} break
           lassign $candidate buffer way
