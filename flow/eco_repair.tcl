@@ -747,7 +747,12 @@ set flavours_swapped [count_flavours]
 report_figures swapped $figures_swapped
 set setup_left [endpoints_below max $setup_margin]
 set hold_left [endpoints_below min $hold_margin]
-set rework [expr {[llength $setup_left] > 0 || [llength $hold_left] > 0}]
+
+# The steps below change wires, and the router, started on a database read in, routes the whole
+# block again. So they are taken only when the swaps leave an endpoint below zero, which sign-off
+# would fail, and not for the margins alone. In run p20 the swaps left +5.8 ps of setup, and the
+# sizing that followed for the 10 ps margin sent the router over the whole block for 15 nets.
+set rework [expr {[llength [endpoints_below max 0]] > 0 || [llength [endpoints_below min 0]] > 0}]
 
 # Swaps change no wire, so the database after them stands in for the whole stage if the resized
 # cells, the buffers and their routes turn out worse.

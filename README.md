@@ -141,6 +141,16 @@ The RTL was frozen at `d143c20`. Changes after the freeze, each with its reason:
   12.1 mW went to flops and 6.9 mW to the clock network, with 10,073 of the 12,055 flops on
   ungated clocks. Every gated register keeps its value in every cycle, so the function is
   unchanged (specification, Clock gating).
+- `f130487` (release 1.1): no miss tag credit check passes when the free count is below the
+  lookups in flight. Before, a lane's translation miss could take a tag that a lookup in flight
+  had reserved, so a layout miss was never sent and its request never ended, or a tag was sent
+  twice while outstanding.
+- `5bac7e0` (release 1.1): a fill accepted at the second `clk` edge after `rst_n` falls frees its
+  tag. Before, the core's reset orphaned the tag and the fill's answer was lost, so the tag was
+  held until both resets were asserted together.
+- `2ff3a62` and `852215d` (release 1.1): a separate-guard request starts its lane in the cycle that
+  its guard key arrives. Before, the block completed 882 requests in 3,000 cycles where the data
+  and guard translations of a request share a PTC bank, against one every three cycles.
 
 Synthesis runs without FSM extraction since run p12, and maps arrays to word registers before any
 pass can share or widen their words since run p13, so every register keeps its RTL encoding and
@@ -160,6 +170,16 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
 
 ## Known weaknesses
 
+- The stolen-tag test sweeps the distance between a lane's walk and the signature request over
+  the pipeline as it is. A change of pipeline timing can move the race out of the sweep, and the
+  ports do not show whether it was reached. Only walks on one direct key are tried.
+- The reset-edge fill test covers a translation fill for one outstanding tag. Key and layout fills
+  at the second edge, and tags that pile up over many resets, are not tested.
+- The separate-guard rate is exactly at its goal (1,000 requests in 3,000 cycles, 333 per 1,000
+  cycles), and each key of the test has one to three requests on one or two pages.
+- A lane's translation miss that waits for its grant still counts as a claim on a miss tag. With
+  two tags free and a translation waiting, the K2 and layout lookups of a new request wait for a
+  fill. This costs cycles, not progress.
 - The miss order test covers one level-1 request against one level-0 walk, a layout miss against
   a translation miss and a `miss_ready` held high. The order of a key miss and a layout miss
   raised in one cycle is not tested.
