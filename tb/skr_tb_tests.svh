@@ -120,6 +120,7 @@ task automatic test_errors();
   fault_order_layout();
   set_latency(0, 16, 1'b1);
   run_case("dr12", 20000);
+  error_fill_meets_replay_in_flight();
 endtask
 
 // two requests parked on an error fill
@@ -288,6 +289,68 @@ task automatic error_fill_meets_returning_requests();
                             delay, u_fetch.item_miss_count(KIND_KEY, key), key));
   end
   $display("error_fill_meets_returning_requests: key %h failed among forty returning requests at 8 delays",
+           key);
+  check_counters();
+endtask
+
+// Five long requests hold every lane behind a low pair_ready while nine requests on warm keys keep
+// returning to their slots. A request on a failing key then parks among them. Its fill latency is
+// stepped over more than a round of their replays, so that the error fill also arrives while one
+// of them is between the read of its slot and its next first lookup. Only the failing request
+// ends in fill_error.
+task automatic error_fill_meets_replay_in_flight();
+  int          long_request;
+  int          warm_request;
+  int          error_request;
+  logic [31:0] key;
+  int          release_edge;
+  int          fill_edge;
+
+  set_latency(0, 0, 1'b0);
+  core_reset();
+  load_case("random");
+  long_request  = first_clean_request(0, 6, 64);
+  warm_request  = first_clean_request(1, 1, 1);
+  error_request = first_request_with_key_error();
+  if (long_request < 0 || warm_request < 0 || error_request < 0) begin
+    bench_error("case random lacks a long level-0 request, a one-pair level-1 request or a failing key");
+    return;
+  end
+  key = requests[error_request][111:80];
+  play(long_request, 1, 4000);
+  play(warm_request, 1, 4000);
+
+  for (int latency = 0; latency < 24; latency++) begin
+    set_latency(latency, latency, 1'b0);
+    u_fetch.clear_item_counts();
+    u_fetch.fill_cycles.delete();
+    u_fetch.fill_words.delete();
+    ignore_gaps            = 1'b1;
+    u_pairs.ready_gen.mode = READY_LOW;
+    for (int copy = 0; copy < 5; copy++) offer(long_request, 1);
+    wait_offered(400);
+    step(8);
+    for (int copy = 0; copy < 9; copy++) offer(warm_request, 1);
+    offer(error_request, 1);
+    wait_offered(400);
+    step(latency + 60);
+    release_edge           = cycle;
+    u_pairs.ready_gen.mode = READY_HIGH;
+    wait_quiet(4000);
+    ignore_gaps = 1'b0;
+
+    if (u_fetch.item_miss_count(KIND_KEY, key) != 1)
+      bench_error($sformatf("error_fill_meets_replay_in_flight, latency %0d: %0d misses for key %h, expected 1",
+                            latency, u_fetch.item_miss_count(KIND_KEY, key), key));
+    fill_edge = -1;
+    foreach (u_fetch.fill_words[position])
+      if (fill_edge < 0 && u_fetch.fill_words[position][159:158] == KIND_KEY)
+        fill_edge = u_fetch.fill_cycles[position];
+    if (fill_edge < 0 || fill_edge >= release_edge)
+      bench_error($sformatf("error_fill_meets_replay_in_flight, latency %0d: error fill of key %h at edge %0d, expected before edge %0d, after which pair_ready rose",
+                            latency, key, fill_edge, release_edge));
+  end
+  $display("error_fill_meets_replay_in_flight: key %h failed among nine returning requests at fill latencies 0 to 23",
            key);
   check_counters();
 endtask
