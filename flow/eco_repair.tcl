@@ -753,6 +753,10 @@ set hold_left [endpoints_below min $hold_margin]
 # would fail, and not for the margins alone. In run p20 the swaps left +5.8 ps of setup, and the
 # sizing that followed for the 10 ps margin sent the router over the whole block for 15 nets.
 set rework [expr {[llength [endpoints_below max 0]] > 0 || [llength [endpoints_below min 0]] > 0}]
+if {!$rework} {
+  set setup_left {}
+  set hold_left {}
+}
 
 # Swaps change no wire, so the database after them stands in for the whole stage if the resized
 # cells, the buffers and their routes turn out worse.
