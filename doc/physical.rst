@@ -199,8 +199,12 @@ default of 51 ohm/um is that of the lowest layers and clock nets route on M4 to 
   the ungated ``clk`` registers (``flow/gate_balance.tcl``, in two rounds). Groups that come out
   later than the ungated registers, such as the CSR counters, are left as they are. The gates'
   tree and the register tree part at the clock port, so a path between a gated and an ungated
-  register gets no reconvergence credit for the 5% derates; in run p19 this left setup at
-  -43.95 ps on the global routes, closed on the routed database by swaps (below).
+  register gets no reconvergence credit for the 5% derates; in run p20 this left setup at
+  -58.5 ps on the global routes, closed on the routed database by swaps (below).
+* The tree builder sizes its buffers for delay. After the tree, each clock driver whose loads see
+  more than 52 ps at SS on the placement estimate is made one size larger, from the root down. On
+  p20's extracted routes one leaf read about 1.5 times its estimate, so this bound does not yet
+  hold the 60 ps limit at TT.
 * ``cfg_clk`` drives about 140 flops and ``clk`` about 11,900, so the ``cfg_clk`` tree comes out
   some 230 ps shorter. A chain of BUFx4 between the ``cfg_clk`` port and its tree delays it to the
   ``clk`` tree's mean register arrival at SS (``flow/balance.tcl``), so the paths between the two
@@ -210,10 +214,11 @@ default of 51 ohm/um is that of the lowest layers and clock nets route on M4 to 
 
 Setup is repaired at SS and hold at SS and FF after the tree, and again on the global routes.
 On the routed database the repair changes no wire where it can: after the Vt swaps of data-path
-cells it swaps the flavour of the clock buffers on the failing paths and of the launching
-registers, each kept only if no data pin or output of a register below it falls below its margin.
-The router, started on a database read in, routes the whole block again, so a repair that adds
-cells costs a full detailed route.
+cells it swaps the flavour of the clock buffers on the failing paths and of the launching and
+capturing registers, each kept only if no data pin or output of a register below it falls below
+its margin. Drivers of nets above 304 ps and of register clock pins above 62 ps at SS take a
+faster flavour. The router, started on a database read in, routes the whole block again, so the
+stage adds or resizes cells only when the swaps leave an endpoint below zero.
 
 The ASAP7 platform has one set of extraction rules, so the SS, TT and FF corners differ in their
 cell libraries only. Every corner is timed with the same wire resistance and capacitance, and
@@ -261,18 +266,19 @@ flow-place        place.tcl,                 ties, port buffers, global placemen
 flow-check        check_floorplan.tcl        floorplan and scan targets on both databases
 flow-check-fault  check_floorplan_fault.tcl  the check on the first plan's macro stack,
                                              which must fail
-flow-cts          cts.tcl, balance.tcl       both clock trees, macro clock pins on register
-                                             leaves, cfg_clk balance, setup and hold repair
+flow-cts          cts.tcl, balance.tcl       both clock trees, clock driver sizing, macro
+                                             clock pins on register leaves, gate and cfg_clk
+                                             balance, setup and hold repair
 flow-grt          grt.tcl                    global route, repair on the routes
 flow-route        drt.tcl                    detailed route on M2 to M7, antenna check
 flow-eco          eco.tcl                    extraction (OpenRCX), setup and hold repair on
                                              the routed database, reroute of touched nets
 flow-repair       eco_repair.tcl             SDC read again on the extracted routes, Vt
                                              swaps of like footprint on data paths, then of
-                                             clock buffers and launching registers; where
-                                             swaps leave an endpoint short, stronger cells,
-                                             useful skew, hold buffers and a route, which
-                                             covers the whole block
+                                             clock buffers and registers, slew swaps; where
+                                             swaps leave an endpoint below zero, stronger
+                                             cells, useful skew, hold buffers and a route,
+                                             which covers the whole block
 flow-final        finish.tcl, gds.py         fillers on the repaired database, final
                                              database, DEF, netlists, GDS
 flow-groute       groute.tcl                 trial global route and timing on its wires

@@ -32,6 +32,10 @@ p19  a27b8cb  clock tree    -19.6     -0.03     8.3                  25,055    8
 p19  a27b8cb  swapped       -14.6     -0.17     -6.3  0         0    25,071    83,419
               (probe)
 p19  a27b8cb  sign-off      +10.0     0         2.1   0         0              83,419
+p20  d94a5ef  clock tree    -12.4     -0.83     9.0                  25,108    82,250
+p20  d94a5ef  global route  -58.5     -14.99    5.1   0              25,127    82,250
+p20  d94a5ef  extracted     -90.4     -23.81    -3.8  0         0              82,250
+p20  d94a5ef  repair swaps  +5.8      0         2.3   0         0              82,250
 ===  =======  ============  ========  ========  ====  ========  ===  ========  =======
 
 From p09 on, slack is with propagated clocks after the tree, at SS and FF together, and area is
@@ -53,7 +57,10 @@ and ``84c4298``, and p17 was signed off at ``0e8fc2b`` (``p16-new-machine.rst``,
 1.1 with clock gating. Its first row is after the tree's repair, its second from sign-off's slack
 check on the routed database after the repair's swaps, finished in a scratch folder as a probe,
 and its third from the whole sign-off run of the rebuild at ``f2b98aa``, which fails the clock and
-data slew checks (``p19-clock-gating.rst``).
+data slew checks (``p19-clock-gating.rst``). p20 carries the three RTL repairs of release 1.1 and
+was made from an empty build folder at 12 threads; its hold figures after the tree are at FF and
+SS together, and its last row is the routed repair's own figure after its swaps
+(``p20-defect-repairs.rst``).
 
 Empty cells were not measured at that stage. At global route the worst slack is -1,302.5 ps in p03
 and -231.6 ps in p06. Run p05 redrew only the grid of p03's placement, to measure IR drop.

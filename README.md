@@ -177,6 +177,9 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
   at the second edge, and tags that pile up over many resets, are not tested.
 - The separate-guard rate is exactly at its goal (1,000 requests in 3,000 cycles, 333 per 1,000
   cycles), and each key of the test has one to three requests on one or two pages.
+- The test of an error fill that meets requests returning to their slots reaches slot 8 only
+  because slots are taken lowest index first, which the specification does not state, and only
+  at fill latencies 8 to 11 of its sweep.
 - A lane's translation miss that waits for its grant still counts as a claim on a miss tag. With
   two tags free and a translation waiting, the K2 and layout lookups of a new request wait for a
   fill. This costs cycles, not progress.
@@ -202,14 +205,14 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
   19 of 20 in control (17 of 20 by the locked bench alone).
 - Gated and ungated clock paths part at the clock port, since the tree builder gives the gates a
   tree of their own, so the 5% derates get no reconvergence credit between gated and ungated
-  registers. This left p19 at -43.95 ps on the global routes and -42.12 ps on the extracted
-  routes; the routed repair closes it with Vt swaps of data cells, clock buffers and launching
-  registers (10 registers to SLVT, 12 to RVT for hold, 4 clock buffers), which leaves flops and
-  clock buffers no longer all LVT. Hanging the gates on the register tree was tried and did not
-  fit (run record).
-- The clock tree of p19 has seven clock pins at 72.9 ps of slew at TT, over the 60 ps limit, and
-  the routes two data pins at 320.1 ps at FF, over 320 ps. The tree stage does not hold clock
-  slew to the TT limit.
+  registers. This left p20 at -58.5 ps on the global routes and -90.4 ps on the extracted routes
+  (p19: -44.0 and -42.1 ps). The routed repair closes it with Vt swaps of data cells, clock buffers
+  and registers (869 in p20), which leaves flops and clock buffers no longer all LVT. Hanging the
+  gates on the register tree was tried in p19 and did not fit (run record).
+- The tree stage holds clock drivers to 52 ps at SS on the placement estimate, and the extracted
+  routes read about 1.5 times that on one leaf of p20 (12 register clock pins at 77 to 79 ps at
+  SS, about 70 ps at TT against 60 ps). The leaf's input net also carries eight of the macro clock
+  buffers that the tree stage adds.
 - The routed repair cannot add or resize a cell within reasonable time: the router, started on a
   database read in, routes the whole block again (998,151 guides), and in p19 it stopped on a pin
   without an access point on its first attempt and took over 40 minutes a pass on its second.
