@@ -185,7 +185,7 @@ def empty_cells(netlist_path, ports, build):
 
 
 def model_files():
-    return [os.path.join(ROOT, "tb/gate/ICGx1_ASAP7_75t_R.v")] + sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.sv")))
+    return sorted(glob.glob(os.path.join(ROOT, "tb/gate/ICG*.v"))) + sorted(glob.glob(os.path.join(ROOT, "rtl/models/*.sv")))
 
 
 def all_ports(cells):
