@@ -134,3 +134,34 @@ gave four violations in the window (one short, three end-of-line), and the check
 ``violation type`` lines of that report. The same wire on a net not marked special gave none,
 since the checker reads special wiring only on nets marked special. The step's own fill wires and
 restored nets are ordinary routed wires, which the checker reads.
+
+Sign-off
+--------
+
+``make signoff THREADS=12`` at ``4a52ebc`` on the third repair's database, without ``--record``::
+
+   PASS  slack        36 of 36 items passed, 883 s
+   PASS  electrical   13 of 13 items passed, 880 s
+   PASS  routing      6 of 6 items passed, 2136 s
+   OPEN  clocks       14 of 16 items passed, 1614 s
+           fail slew/func/TT: 74.283 ps (at most 60), u_kcc/w_ctx[32]$_DFFE_PP_/CLK;
+             12 of 12054 pins over
+   OPEN  record       15 of 20 items passed
+   SIGNOFF OPEN skr (not signed off): 28 passed; open: clocks, record
+
+Setup is +5.8 ps at SS and hold +2.3 ps at FF, the repair stage's own figures. Electrical passes,
+so the 320.1 ps data pins of p19 are gone (no net read above 304 ps in the repair stage). Mutants
+catch 30 of 30 and 19 of 20 in control, and ``cell_power_mw`` is 16.39 mW (power_mw 102.2),
+within the 19.7 mW goal as an estimate on the typical-only SRAM views. The record check fails on
+figures that release 1.1 moves (power, synthesis cells, wire length, excepted endpoints) and on
+two that have no recorded value yet.
+
+The own checks of the same run failed on the final netlist for want of a model of ICGx2, which
+the tree stage's sizing now places. With models of ICGx2 and ICGx3 beside ICGx1 (``4a52ebc``),
+scan shift passes and its cut chain fails alone, and the four-state reset passes and its run
+without reset fails on X. The floorplan check passed in the run (5.1% SLVT).
+
+The ECO revision was not built: the fill-pin step stopped on its window check with 10 markers on
+``fill_data[132]`` (M2 spacing and end-of-line keep-out) and ``fill_data[148]`` (M3), each on the
+fill net alone, where the router's own report of the step is empty. Whether sign-off's routing
+and drc checks see them was not tried. The hand-off views were not written for p20.

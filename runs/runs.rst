@@ -36,6 +36,7 @@ p20  d94a5ef  clock tree    -12.4     -0.83     9.0                  25,108    8
 p20  d94a5ef  global route  -58.5     -14.99    5.1   0              25,127    82,250
 p20  d94a5ef  extracted     -90.4     -23.81    -3.8  0         0              82,250
 p20  d94a5ef  repair swaps  +5.8      0         2.3   0         0              82,250
+p20  d94a5ef  sign-off      +5.8      0         2.3   0         0              82,234
 ===  =======  ============  ========  ========  ====  ========  ===  ========  =======
 
 From p09 on, slack is with propagated clocks after the tree, at SS and FF together, and area is

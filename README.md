@@ -21,28 +21,42 @@ The specification is in `doc/`: `spec.rst` (function, formats, pipeline, units),
 
 ## Status
 
-Release 1.1 (clock gating for power) is in progress and not signed off. The RTL gates 8,466 of
-the 12,055 flops behind 80 clock gates, with the function and the bench figures unchanged, and
-the bench, coverage and mutants pass (30 of 30, 19 of 20 with the extra bench, 17 of 20 with
-the locked bench alone). Run p19 was rebuilt from an empty build folder on a replaced machine and
-taken through the routed repair and a whole sign-off run of the base revision
-(`runs/p19-clock-gating.rst`). Setup and hold now pass at every corner (slack: 36 of 36), after
-the repair swapped the flavour of 26 clock buffers and registers on the failing paths, since a
-wire change on the routed database costs a whole detailed route. The run still fails two checks,
-both on the clock tree and routes as built, not on the repair's swaps:
+Release 1.1 is not signed off. Its RTL repairs three defects that showed at the ports, and holds
+the clock gating of the power work (8,466 of 12,055 flops behind 80 clock gates):
 
-- clocks: seven flop clock pins have a slew of 72.9 ps at TT against 60 ps, under one leaf buffer
-  of a gated subtree (81.2 ps at SS in the flow's own view);
-- electrical: two data pins in lane 1 have a slew of 320.1 ps at FF against 320 ps.
+- a lane's translation miss could take a miss tag that a lookup in flight had reserved, so a
+  layout miss was never sent and its request never ended, or a tag was sent twice;
+- a fill accepted at the second `clk` edge after `rst_n` fell was lost, and its tag held until
+  both resets were asserted together;
+- with separate guard keys the block completed 882 requests in 3,000 cycles where the data and
+  guard translations of a request share a PTC bank, against one every three cycles.
 
-Both need the clock tree stage and the routes to be made again, which did not fit in the session.
-Sign-off's power check on this run gives the standard cells 16.3 mW against 24.7 mW at release 1.0
-and the goal of 19.7 mW (`cell_power_mw`), an estimate that rests on the typical-only SRAM views.
-The ECO revision built on it fails the same two checks and, in addition, routing and lvs on one
-M2 short that its fill-pin reroute left (`fill_data[34]`). The hand-off views and the R2 check of
-the integration notes have not been run for 1.1. The figures below are those of release 1.0.
+The bench has a test of each, seen to fail before the repair, and the separate-guard rate is now
+a figure of the bench (333 per 1,000 cycles, the specification's goal). Bench, coverage (99.5% of
+lines, 98.7% of branches) and mutants pass. Run p20 laid the
+base revision out from an empty build folder, and e05 is the ECO revision on p20's routed database
+(`runs/p20-defect-repairs.rst`). The routed repair closes setup and hold with flavour swaps
+alone (setup +5.8 ps at SS, hold +2.3 ps at FF in the stage's own view, from -90.4 ps on the
+extracted routes). One `make signoff THREADS=12` at `4a52ebc` gives SIGNOFF OPEN on the base, 28 checks passed:
+setup +5.8 ps at SS and hold +2.3 ps at FF, electrical, routing, lvs, drc, ir, equiv, rtl and
+mutants (30 of 30, 19 of 20 in control) among them, and standard-cell power of 16.39 mW against
+the 19.7 mW goal (`cell_power_mw`, an estimate on the typical-only SRAM views). The own checks
+pass on the final netlist (floorplan and Vt mix, scan shift, four-state reset, each fault case).
 
-Both revisions are signed off. Run p15 made them from a clean checkout of `2664253` with an empty
+Three things stand between release 1.1 and sign-off, each listed in `signoff/pending`:
+
+- clocks: 12 register clock pins on one leaf of the register tree read up to 74.3 ps at TT against
+  60 ps. The tree stage now sizes clock drivers against 52 ps at SS on its estimate, and the routes
+  read about 1.5 times that there. A tighter bound needs the tree and both routes again (about
+  1.7 h at 12 threads).
+- The ECO revision (e05) was not built. Its fill-pin step now checks its window for violations
+  after the reroute, and stops on 10 markers of two fill nets alone, which the router's own report
+  does not show. They have not been judged by sign-off.
+- record: the 1.1 figures are recorded with the first run that passes every other check.
+
+Release 1.0 below stays the released design.
+
+Release 1.0 has both revisions signed off. Run p15 made them from a clean checkout of `2664253` with an empty
 build folder, by one `make signoff THREADS=12 SIGNOFF_ARGS=--record`
 (`runs/p15-clean-checkout.rst`):
 
@@ -83,6 +97,7 @@ that respect.
 | fill pins | west edge, northern half | west edge, northern half | western half of the north edge |
 | first pair latency | 12 cycles at most | 11 cycles (bench) | same RTL |
 | signature requests | 500 per 1,000 cycles | 500 (bench) | same RTL |
+| separate-guard requests | 333 per 1,000 cycles (one every three cycles), data and guard translations in one PTC bank | 294 before the repair, 333 after it (bench; run p20's RTL) | same RTL |
 | segment pairs | 1,000 per 1,000 cycles | 1,000 (bench) | same RTL |
 | size | 86,000 cells planned (the requirements estimated about 48,000); 172,000 at most | 85,880 cells at synthesis, 85,527 by the size check | 4 cells changed (0.004%, at most 3%) |
 | outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 58.7% final | same outline |
@@ -211,7 +226,7 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
   gates on the register tree was tried in p19 and did not fit (run record).
 - The tree stage holds clock drivers to 52 ps at SS on the placement estimate, and the extracted
   routes read about 1.5 times that on one leaf of p20 (12 register clock pins at 77 to 79 ps at
-  SS, about 70 ps at TT against 60 ps). The leaf's input net also carries eight of the macro clock
+  SS, 74.3 ps at TT against 60 ps). The leaf's input net also carries eight of the macro clock
   buffers that the tree stage adds.
 - The routed repair cannot add or resize a cell within reasonable time: the router, started on a
   database read in, routes the whole block again (998,151 guides), and in p19 it stopped on a pin
