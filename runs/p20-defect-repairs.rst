@@ -138,7 +138,7 @@ restored nets are ordinary routed wires, which the checker reads.
 Sign-off
 --------
 
-``make signoff THREADS=12`` at ``4a52ebc`` on the third repair's database, without ``--record``::
+``make signoff THREADS=12`` at ``15006ed`` on the third repair's database, without ``--record``::
 
    PASS  slack        36 of 36 items passed, 883 s
    PASS  electrical   13 of 13 items passed, 880 s

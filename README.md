@@ -37,7 +37,7 @@ lines, 98.7% of branches) and mutants pass. Run p20 laid the
 base revision out from an empty build folder, and e05 is the ECO revision on p20's routed database
 (`runs/p20-defect-repairs.rst`). The routed repair closes setup and hold with flavour swaps
 alone (setup +5.8 ps at SS, hold +2.3 ps at FF in the stage's own view, from -90.4 ps on the
-extracted routes). One `make signoff THREADS=12` at `4a52ebc` gives SIGNOFF OPEN on the base, 28 checks passed:
+extracted routes). One `make signoff THREADS=12` at `15006ed` gives SIGNOFF OPEN on the base, 28 checks passed:
 setup +5.8 ps at SS and hold +2.3 ps at FF, electrical, routing, lvs, drc, ir, equiv, rtl and
 mutants (30 of 30, 19 of 20 in control) among them, and standard-cell power of 16.39 mW against
 the 19.7 mW goal (`cell_power_mw`, an estimate on the typical-only SRAM views). The own checks
