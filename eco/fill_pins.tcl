@@ -202,75 +202,144 @@ proc in_window {x0 y0 x1 y1 {margin 0}} {
 
 set fill_set [dict create]
 foreach name $fill_nets { dict set fill_set $name 1 }
-set held {}
-set held_shapes 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $fill_set [$net getName]]} continue
-  set wire [$net getWire]
-  set swire NULL
-  if {$wire ne "NULL"} {
-    set shapes [wire_shapes $wire]
-    foreach shape $shapes {
-      if {[in_window {*}[lrange $shape 1 4] $dbu]} {
-        lappend shapes {*}[wire_patches $wire]
-        break
+
+# hold_nets ROUTED: holds every signal net whose name is not a key of ROUTED, and returns them
+proc hold_nets {routed} {
+  set held {}
+  set held_shapes 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [dict exists $routed [$net getName]]} continue
+    set wire [$net getWire]
+    set swire NULL
+    if {$wire ne "NULL"} {
+      set shapes [wire_shapes $wire]
+      foreach shape $shapes {
+        if {[in_window {*}[lrange $shape 1 4] $::dbu]} {
+          lappend shapes {*}[wire_patches $wire]
+          break
+        }
       }
-    }
-    foreach shape $shapes {
-      lassign $shape object x0 y0 x1 y1 via_x via_y
-      if {![in_window $x0 $y0 $x1 $y1]} continue
-      if {$swire eq "NULL"} { set swire [odb::dbSWire_create $net ROUTED] }
-      if {$via_x ne {}} {
-        odb::dbSBox_create $swire $object $via_x $via_y COREWIRE
-      } else {
-        odb::dbSBox_create $swire $object $x0 $y0 $x1 $y1 COREWIRE
+      foreach shape $shapes {
+        lassign $shape object x0 y0 x1 y1 via_x via_y
+        if {![in_window $x0 $y0 $x1 $y1]} continue
+        if {$swire eq "NULL"} { set swire [odb::dbSWire_create $net ROUTED] }
+        if {$via_x ne {}} {
+          odb::dbSBox_create $swire $object $via_x $via_y COREWIRE
+        } else {
+          odb::dbSBox_create $swire $object $x0 $y0 $x1 $y1 COREWIRE
+        }
+        incr held_shapes
       }
-      incr held_shapes
+      $wire detach
     }
-    $wire detach
+    # The router reads every net's guides, so those of a held net wait outside the database.
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend held [list $net $wire $swire $guides]
   }
-  # The router reads every net's guides, so those of a held net wait outside the database.
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-  }
-  $net clearGuides
-  $net setSpecial
-  lappend held [list $net $wire $swire $guides]
+  puts "ECO [llength $held] nets held, $held_shapes of their shapes in the window"
+  return $held
 }
-puts "ECO [llength $held] nets held, $held_shapes of their shapes in the window"
+
+proc release_nets {held} {
+  foreach entry $held {
+    lassign $entry net wire swire guides
+    if {$swire ne "NULL"} { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    if {$wire ne "NULL"} { $wire attach $net }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $term
+    }
+  }
+}
 
 # The router finds pin access afresh, and writing it over the base's access points crashed
-# (dbITerm::setAccessPoint on a stale point), so those are cleared first.
-set pin_access [dict create]
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-  if {[$inst getPinAccessIdx] >= 0} { dict set pin_access [$inst getMaster] [$inst getPinAccessIdx] 1 }
-}
-dict for {master indices} $pin_access {
-  foreach index [dict keys $indices] { $master clearPinAccess $index }
-}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach point [$bpin getAccessPoints] { odb::dbAccessPoint_destroy $point }
+# (dbITerm::setAccessPoint on a stale point), so those are cleared before each route.
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set pin_access [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+    if {[$inst getPinAccessIdx] >= 0} { dict set pin_access [$inst getMaster] [$inst getPinAccessIdx] 1 }
+  }
+  dict for {master indices} $pin_access {
+    foreach index [dict keys $indices] { $master clearPinAccess $index }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach point [$bpin getAccessPoints] { odb::dbAccessPoint_destroy $point }
+    }
   }
 }
 
-detailed_route -droute_end_iter 12 -output_drc $out/fill_pins_drc.rpt -verbose 1
-
-foreach entry $held {
-  lassign $entry net wire swire guides
-  if {$swire ne "NULL"} { odb::dbSWire_destroy $swire }
-  $net clearSpecial
-  if {$wire ne "NULL"} { $wire attach $net }
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
-    set restored [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
-    $restored setIsJumper $jumper
-    $restored setIsConnectedToTerm $term
+# window_markers FILE: checks the window with every wire in place, and returns one list of
+# sources (net:NAME, inst:NAME and the like) for each marker
+proc window_markers {file} {
+  drt::check_drc -box [list $::window_x0 $::window_y0 $::window_x1 $::window_y1] -output_file $file
+  set markers {}
+  set sources {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      if {[llength $markers] && [llength [lindex $markers end]] == 0} { error "a marker in $file has no sources" }
+      lappend markers {}
+    } elseif {[string match "srcs:*" $line]} {
+      if {![llength $markers]} { error "sources before any marker in $file" }
+      lset markers end [lrange [split [regsub -all {\s+} $line " "] " "] 1 end]
+    }
   }
+  close $handle
+  if {[llength $markers] && [llength [lindex $markers end]] == 0} { error "a marker in $file has no sources" }
+  return $markers
+}
+
+# ROUTING ROUNDS
+# The router saw the held nets only as special wires, and in run e04 one fill wire shorted a held
+# net on M2 (fill_data[34]), which only sign-off's routing check found. So the window is checked
+# again with every wire restored. A marker that involves any other net or object stops the step.
+# A marker on fill nets alone (in run e05, an 8 nm gap between two via enclosures of
+# fill_data[132] on M2, where the router's own report had none) sends those nets to a further
+# round, in which they lose their wires and every other net, the fill nets included, is held.
+set routed $fill_set
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  set held [hold_nets $routed]
+  clear_pin_access
+  set report [expr {$round == 1 ? "$out/fill_pins_drc.rpt" : "$out/fill_pins_drc_$round.rpt"}]
+  detailed_route -droute_end_iter 12 -output_drc $report -verbose 1
+  release_nets $held
+  set window_report [expr {$round == 1 ? "$out/fill_pins_window_drc.rpt" : "$out/fill_pins_window_drc_$round.rpt"}]
+  set markers [window_markers $window_report]
+  puts "ECO window check, round $round: [llength $markers] violations with every wire restored"
+  if {![llength $markers]} break
+  set routed [dict create]
+  foreach sources $markers {
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name] || ![dict exists $fill_set $name]} {
+        error "a violation in the window involves $source, not a fill net alone ([file tail $window_report])"
+      }
+      dict set routed $name 1
+    }
+  }
+  if {$round == $rounds} break
+  puts "ECO round [expr {$round + 1}] routes [dict keys $routed] again"
+  dict for {name -} $routed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+if {[llength $markers]} {
+  error "[llength $markers] violations in the window after $rounds rounds of routing ([file tail $window_report])"
 }
 
 # The window's west and north sides are the die's edges.
@@ -286,18 +355,6 @@ foreach name $fill_nets {
 }
 if {$outside} { error "$outside fill wire shapes reach within 1 um of the window's edge" }
 check_antennas -report_file $out/fill_pins_antennas.rpt
-
-# DRC OF THE WINDOW
-# The router saw the held nets only as special wires, and in run e04 one fill wire shorted a held
-# net on M2 (fill_data[34]), which only sign-off's routing check found. The window is checked
-# again with every wire restored.
-drt::check_drc -box [list $window_x0 $window_y0 $window_x1 $window_y1] -output_file $out/fill_pins_window_drc.rpt
-set window_markers 0
-set handle [open $out/fill_pins_window_drc.rpt]
-foreach line [split [read $handle] \n] { if {[string match "violation type:*" [string trim $line]]} { incr window_markers } }
-close $handle
-puts "ECO window check: $window_markers violations with every wire restored"
-if {$window_markers} { error "$window_markers violations in the window after the fill nets were routed (fill_pins_window_drc.rpt)" }
 
 # WIRE LENGTH OF THE MOVED NETS
 set lengths [fill_lengths $out/fill_pins_wires.csv]
