@@ -187,10 +187,13 @@ The trees are built by ``clock_tree_synthesis`` from BUFx4, BUFx8 and BUFx12 (LV
 clusters of 20 within 40 um. Clock wires are estimated with M5's resistance, since the platform's
 default of 51 ohm/um is that of the lowest layers and clock nets route on M4 to M7.
 
-* The macros' clock pins are taken off the root net before the tree is built, and each is then
-  joined to the nearest ungated leaf buffer of the register tree. Left on the root, the tree
-  builder gives the 16 macros a tree of their own, clocked well ahead of the flops that launch
-  their inputs, and every macro input then needs hold buffers.
+* The macros' clock pins are taken off the root net before the tree is built. Each then gets a
+  BUFx8 of its own beside the pin, at the depth of the register leaves: the macro buffers near
+  one leaf share a feed buffer, which hangs on the net above that leaf's feed net. Left on the
+  root, the tree builder gives the 16 macros a tree of their own, clocked well ahead of the
+  flops that launch their inputs, and every macro input then needs hold buffers. Fed from the
+  leaf's own feed net, as in run p20, eight macro buffers loaded that net to 87.5 ps at SS on the
+  routes, and the 12 flops of the leaf under it failed the clock slew limit.
 * Each clock gate's output is a clock net of its own, and the tree builder gives it a subtree
   under the gate, with the gate's clock pin among the sinks of the ungated tree. Its own latency
   balancing leaves most gated groups early, by up to 80 ps at SS in the first tree of release 1.1,
@@ -201,10 +204,15 @@ default of 51 ohm/um is that of the lowest layers and clock nets route on M4 to 
   tree and the register tree part at the clock port, so a path between a gated and an ungated
   register gets no reconvergence credit for the 5% derates; in run p20 this left setup at
   -58.5 ps on the global routes, closed on the routed database by swaps (below).
-* The tree builder sizes its buffers for delay. After the tree, each clock driver whose loads see
-  more than 52 ps at SS on the placement estimate is made one size larger, from the root down. On
-  p20's extracted routes one leaf read about 1.5 times its estimate, so this bound does not yet
-  hold the 60 ps limit at TT.
+* The tree builder sizes its buffers for delay. After the tree, each clock driver is made one
+  size larger while its loads see more than the bound at SS on the placement estimate: 40 ps on
+  a net with a clock pin among its loads, 60 ps on a net that feeds only clock buffers and gates.
+  A BUFx16f still above its bound is split: a twin on the same input net takes the half of its
+  loads on one side of the median. The wires are estimated again before each pass, since a
+  resized cell's nets otherwise read without parasitics. Sizing alone raised the nets above the
+  resized leaves, and one bound for every net split its way up to the gates' outputs (130 to
+  180 ps), hence the two bounds. Sign-off limits the slew at clock pins only. In run p21 the stage
+  sized 139 drivers and split 22 nets, and the worst clock pin read 46.5 ps on the estimate.
 * ``cfg_clk`` drives about 140 flops and ``clk`` about 11,900, so the ``cfg_clk`` tree comes out
   some 230 ps shorter. A chain of BUFx4 between the ``cfg_clk`` port and its tree delays it to the
   ``clk`` tree's mean register arrival at SS (``flow/balance.tcl``), so the paths between the two
@@ -266,8 +274,8 @@ flow-place        place.tcl,                 ties, port buffers, global placemen
 flow-check        check_floorplan.tcl        floorplan and scan targets on both databases
 flow-check-fault  check_floorplan_fault.tcl  the check on the first plan's macro stack,
                                              which must fail
-flow-cts          cts.tcl, balance.tcl       both clock trees, clock driver sizing, macro
-                                             clock pins on register leaves, gate and cfg_clk
+flow-cts          cts.tcl, balance.tcl       both clock trees, clock driver sizing and
+                                             splitting, macro clock buffers, gate and cfg_clk
                                              balance, setup and hold repair
 flow-grt          grt.tcl                    global route, repair on the routes
 flow-route        drt.tcl                    detailed route on M2 to M7, antenna check

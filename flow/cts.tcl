@@ -62,11 +62,16 @@ foreach inst [$block getInsts] {
 }
 if {[llength $leaves] == 0} { error "no ungated leaf buffer found on the clk tree" }
 
-# Each macro clock pin gets a leaf buffer of its own beside the pin, fed from the net that feeds
-# the nearest register leaf, so it sits at the depth of the register leaves. Hung straight on a
-# register leaf, as in run p11, the macro pins loaded those leaves to a clock slew of 125 ps at TT.
+# Each macro clock pin gets a leaf buffer of its own beside the pin, at the depth of the register
+# leaves. Hung straight on a register leaf, as in run p11, the macro pins loaded those leaves to a
+# clock slew of 125 ps at TT. Fed from the net that feeds the nearest register leaf, as in run p20,
+# eight macro buffers shared one such net with 11 leaf buffers: its slew reached 87.5 ps at SS on
+# the routes, and 12 flops behind one of those leaves read 74.3 ps at TT against the 60 ps limit.
+# So the macro buffers that would share a feed net get a feed buffer of their own, a sibling of
+# that net's driver on the same input net, and the register leaves keep their net to themselves.
 set macro_clock_buffer BUFx8_ASAP7_75t_L
-set macro_index 0
+set macro_feed_buffer BUFx12_ASAP7_75t_L
+set macro_groups [dict create]
 foreach pin $macro_clock_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
@@ -76,20 +81,47 @@ foreach pin $macro_clock_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} { set best $inst; set best_distance $distance }
   }
-  set feed [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "clkbuf_macro_$macro_index"]
-  set net [odb::dbNet_create $block "clknet_macro_$macro_index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set macro_box [[$pin getInst] getBBox]
-  set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - [[$buffer getMaster] getWidth] : [$macro_box xMax]}]
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  incr macro_index
-  puts [format "CTS %s/%s on %s, fed from %s, %.1f um from that leaf buffer" [[$pin getInst] getName] \
-    [[$pin getMTerm] getName] [$buffer getName] [$feed getName] [microns $best_distance]]
+  dict lappend macro_groups [[$best findITerm A] getNet] [list $pin $best_distance]
+}
+set macro_index 0
+set feed_index 0
+dict for {feed members} $macro_groups {
+  set driver NULL
+  foreach term [$feed getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "[$feed getName] is not driven by a clock buffer"
+  }
+  set parent [[$driver findITerm A] getNet]
+  set feeder [odb::dbInst_create $block [[ord::get_db] findMaster $macro_feed_buffer] "clkbuf_macro_feed_$feed_index"]
+  set feeder_net [odb::dbNet_create $block "clknet_macro_feed_$feed_index"]
+  $feeder_net setSigType CLOCK
+  [$feeder findITerm A] connect $parent
+  [$feeder findITerm Y] connect $feeder_net
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    lassign $member pin best_distance
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] "clkbuf_macro_$macro_index"]
+    set net [odb::dbNet_create $block "clknet_macro_$macro_index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feeder_net
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    set macro_box [[$pin getInst] getBBox]
+    set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - [[$buffer getMaster] getWidth] : [$macro_box xMax]}]
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    incr sum_x $x
+    incr sum_y $pin_y
+    incr macro_index
+    puts [format "CTS %s/%s on %s, fed by %s beside %s, %.1f um from its leaf buffer" [[$pin getInst] getName] \
+      [[$pin getMTerm] getName] [$buffer getName] [$feeder getName] [$driver getName] [microns $best_distance]]
+  }
+  $feeder setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $feeder setPlacementStatus PLACED
+  puts "CTS [$feeder getName] on [$parent getName] drives [llength $members] macro clock buffers"
+  incr feed_index
 }
 detailed_placement
 
@@ -103,9 +135,10 @@ estimate_parasitics -placement
 # The tree builder sizes its buffers for delay and leaves the slew limit to the Liberty's 320 ps,
 # while sign-off holds clock pins to 60 ps at TT. In run p19 a BUFx8 leaf under a clock gate gave
 # seven flops 72.9 ps at TT (81.2 ps at SS). Each clock driver whose loads see more than the bound
-# at SS is made one size larger, from the root down, and the pass repeats while any changes. The
-# bound leaves room for the routed wires (about 10% here) and the SS to TT ratio (0.9).
-set clock_slew_bound 52.0
+# at SS is made one size larger, from the root down, and the pass repeats while any changes. In
+# run p20 a bound of 52 ps on this estimate gave up to 79.2 ps at SS on the extracted routes, about
+# 1.5 times the estimate, so the bound is 40 ps.
+set clock_slew_bound 40.0
 set clock_next_size {
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L  BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L  ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R
@@ -133,8 +166,85 @@ proc clock_pin_slews {} {
   return [lsort -real -decreasing -index 0 $slews]
 }
 puts "CTS worst clock pin slews at SS before sizing: [lrange [clock_pin_slews] 0 4]"
+# A buffer already at the largest size is split instead: a twin on the same input net takes the
+# half of its loads on one side of the median along the wider spread, and each of the two moves
+# to the load nearest the centre of its half, so both stay at the depth of the original. Sizing
+# alone cannot cure a long net, and it loads the net above: in a probe of this stage, leaves made
+# BUFx16f raised the slew of the level-4 net that feeds them from 24.8 to 84.9 ps.
+set clock_split_index 0
+proc nearest_load_location {terms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term $terms {
+    lassign [$term getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set mean_x [expr {$sum_x / [llength $terms]}]
+  set mean_y [expr {$sum_y / [llength $terms]}]
+  set best_distance 1e18
+  foreach term $terms {
+    set location [[$term getInst] getLocation]
+    lassign $location x y
+    set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+    if {$distance < $best_distance} { set best $location; set best_distance $distance }
+  }
+  return $best
+}
+proc split_clock_net {net driver} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    lappend loads [list $term $x $y]
+  }
+  if {[llength $loads] < 4 || [llength [$net getBTerms]]} { return 0 }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set kept [lmap load [lrange $loads 0 [expr {$half - 1}]] { lindex $load 0 }]
+  set moved [lmap load [lrange $loads $half end] { lindex $load 0 }]
+  set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$::clock_split_index"]
+  set twin_net [odb::dbNet_create $block "clknet_split_$::clock_split_index"]
+  incr ::clock_split_index
+  $twin_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} { $twin_net setNonDefaultRule [$net getNonDefaultRule] }
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach term $moved {
+    $term disconnect
+    $term connect $twin_net
+  }
+  $twin setLocation {*}[nearest_load_location $moved]
+  $twin setPlacementStatus PLACED
+  $driver setLocation {*}[nearest_load_location $kept]
+  return 1
+}
+# Sign-off limits the slew at clock pins only. A net that feeds clock buffers and gates alone is
+# held to a looser bound, since every split there adds a load to the net above: with 40 ps on
+# every net, a probe split its way up to the clock gates' outputs and the root, and left them at
+# 130 to 180 ps.
+set clock_internal_slew_bound 60.0
+proc net_slew_bound {net} {
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    if {[[$term getMTerm] getSigType] eq "CLOCK" || [[[$term getInst] getMaster] isBlock]} { return $::clock_slew_bound }
+    set master [[[$term getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master] && ![string match INV* $master]} { return $::clock_slew_bound }
+  }
+  return $::clock_internal_slew_bound
+}
+set clock_largest {BUFx16f_ASAP7_75t_L}
 set clock_resized 0
-for {set pass 0} {$pass < 4} {incr pass} {
+set clock_split 0
+# replace_cell leaves the nets on a resized cell without parasitics, and their slews then read
+# too low (a probe of this stage left a BUFx12 at 84.5 ps once re-estimated), so each pass
+# estimates the wires again first.
+for {set pass 0} {$pass < 12} {incr pass} {
+  estimate_parasitics -placement
   set changed 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -142,18 +252,28 @@ for {set pass 0} {$pass < 4} {incr pass} {
     foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
     if {$driver eq "NULL"} continue
     set master [[$driver getMaster] getName]
-    if {![dict exists $clock_next_size $master]} continue
-    if {[clock_net_slew $net] <= $clock_slew_bound} continue
-    replace_cell [get_cells [$driver getName]] [dict get $clock_next_size $master]
-    incr changed
+    if {![dict exists $clock_next_size $master] && $master ni $clock_largest} continue
+    if {[clock_net_slew $net] <= [net_slew_bound $net]} continue
+    if {[dict exists $clock_next_size $master]} {
+      replace_cell [get_cells [$driver getName]] [dict get $clock_next_size $master]
+      incr clock_resized
+      incr changed
+    } elseif {[split_clock_net $net $driver]} {
+      incr clock_split
+      incr changed
+    }
   }
-  incr clock_resized $changed
-  puts "CTS clock slew pass $pass: $changed drivers made one size larger"
+  puts "CTS clock slew pass $pass: $changed drivers made one size larger or split"
   if {$changed == 0} break
 }
 detailed_placement
 estimate_parasitics -placement
-puts "CTS worst clock pin slews at SS after sizing $clock_resized drivers: [lrange [clock_pin_slews] 0 4]"
+puts "CTS worst clock pin slews at SS after sizing $clock_resized drivers and splitting $clock_split nets: [lrange [clock_pin_slews] 0 4]"
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set slew [clock_net_slew $net]
+  if {$slew > [net_slew_bound $net]} { puts [format "CTS clock net %s still at %.1f ps at SS" [$net getName] $slew] }
+}
 
 source [file dirname [info script]]/gate_balance.tcl
 detailed_placement
