@@ -191,22 +191,30 @@ proc nearest_load_location {terms} {
   }
   return $best
 }
-proc split_clock_net {net driver} {
+proc split_clock_net {net driver {cut {}}} {
   set block [ord::get_db_block]
-  set loads {}
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal]} continue
-    lassign [$term getAvgXY] found x y
-    lappend loads [list $term $x $y]
+  set loads [net_loads $net]
+  # A net on a port, or driven from the port's net, stays whole: a twin or a moved driver there
+  # lengthens the port's own net (a probe took clk from 72 to 227 ps at SS that way).
+  if {[llength [$net getBTerms]] || [llength [[[$driver findITerm A] getNet] getBTerms]]} { return 0 }
+  if {[llength $cut]} {
+    lassign $cut axis at
+    set kept {}
+    set moved {}
+    foreach load $loads {
+      if {[lindex $load $axis] < $at} { lappend kept [lindex $load 0] } else { lappend moved [lindex $load 0] }
+    }
+    if {![llength $kept] || ![llength $moved]} { return 0 }
+  } else {
+    if {[llength $loads] < 4} { return 0 }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set loads [lsort -real -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set kept [lmap load [lrange $loads 0 [expr {$half - 1}]] { lindex $load 0 }]
+    set moved [lmap load [lrange $loads $half end] { lindex $load 0 }]
   }
-  if {[llength $loads] < 4 || [llength [$net getBTerms]]} { return 0 }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set loads [lsort -real -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  set kept [lmap load [lrange $loads 0 [expr {$half - 1}]] { lindex $load 0 }]
-  set moved [lmap load [lrange $loads $half end] { lindex $load 0 }]
   set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_split_$::clock_split_index"]
   set twin_net [odb::dbNet_create $block "clknet_split_$::clock_split_index"]
   incr ::clock_split_index
@@ -237,9 +245,58 @@ proc net_slew_bound {net} {
   }
   return $::clock_internal_slew_bound
 }
+# A net with clock pins whose loads lie on both sides of a macro is split at the macro, whatever
+# its estimate. The sink clusters of the tree builder ignore macros, and in run p21 three leaves
+# joined registers in the channels between the KCC data macros, up to 62 um apart: the estimate
+# gave 34 to 35 ps and the extracted routes 56.6 to 69.4 ps at SS, where the median leaf reads
+# within 1 ps of its estimate.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# macro_gap LOADS: {axis cut} for the widest gap between loads along x or y that a macro fills,
+# or {} when the loads do not straddle a macro
+proc macro_gap {loads} {
+  set best {}
+  set best_width 0
+  foreach axis {1 2} {
+    set sorted [lsort -real -index $axis $loads]
+    set other [expr {3 - $axis}]
+    set low [tcl::mathfunc::min {*}[lmap load $loads { lindex $load $other }]]
+    set high [tcl::mathfunc::max {*}[lmap load $loads { lindex $load $other }]]
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set a [lindex $sorted [expr {$index - 1}] $axis]
+      set b [lindex $sorted $index $axis]
+      if {$b - $a <= $best_width} continue
+      foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        lassign [expr {$axis == 1 ? [list $x0 $x1 $y0 $y1] : [list $y0 $y1 $x0 $x1]}] along0 along1 across0 across1
+        if {$along0 >= $a && $along1 <= $b && $across1 > $low && $across0 < $high} {
+          set best [list $axis [expr {($a + $b) / 2}]]
+          set best_width [expr {$b - $a}]
+          break
+        }
+      }
+    }
+  }
+  return $best
+}
+proc net_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    lappend loads [list $term $x $y]
+  }
+  return $loads
+}
 set clock_largest {BUFx16f_ASAP7_75t_L}
 set clock_resized 0
 set clock_split 0
+set clock_macro_split 0
 # replace_cell leaves the nets on a resized cell without parasitics, and their slews then read
 # too low (a probe of this stage left a BUFx12 at 84.5 ps once re-estimated), so each pass
 # estimates the wires again first.
@@ -253,6 +310,14 @@ for {set pass 0} {$pass < 12} {incr pass} {
     if {$driver eq "NULL"} continue
     set master [[$driver getMaster] getName]
     if {![dict exists $clock_next_size $master] && $master ni $clock_largest} continue
+    if {[net_slew_bound $net] == $clock_slew_bound && [string match BUF* $master]} {
+      set cut [macro_gap [net_loads $net]]
+      if {[llength $cut] && [split_clock_net $net $driver $cut]} {
+        incr clock_macro_split
+        incr changed
+        continue
+      }
+    }
     if {[clock_net_slew $net] <= [net_slew_bound $net]} continue
     if {[dict exists $clock_next_size $master]} {
       replace_cell [get_cells [$driver getName]] [dict get $clock_next_size $master]
@@ -268,7 +333,7 @@ for {set pass 0} {$pass < 12} {incr pass} {
 }
 detailed_placement
 estimate_parasitics -placement
-puts "CTS worst clock pin slews at SS after sizing $clock_resized drivers and splitting $clock_split nets: [lrange [clock_pin_slews] 0 4]"
+puts "CTS worst clock pin slews at SS after sizing $clock_resized drivers, splitting $clock_split nets and $clock_macro_split at macros: [lrange [clock_pin_slews] 0 4]"
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set slew [clock_net_slew $net]
