@@ -306,17 +306,19 @@ proc window_markers {file} {
 # ROUTING ROUNDS
 # The router saw the held nets only as special wires, and in run e04 one fill wire shorted a held
 # net on M2 (fill_data[34]), which only sign-off's routing check found. So the window is checked
-# again with every wire restored. A marker that involves any other net or object stops the step.
-# A marker on fill nets alone (in run e05, an 8 nm gap between two via enclosures of
-# fill_data[132] on M2, where the router's own report had none) sends those nets to a further
-# round, in which they lose their wires and every other net, the fill nets included, is held.
+# again with every wire restored. Each marker must involve a fill net, and those fill nets go to
+# a further round, in which they lose their wires and every other net, the other fill nets
+# included, is held; a marker without a fill net stops the step. In run e05 on p20, round 1 left
+# an 8 nm gap between two via enclosures of fill_data[132] on M2, which the router's own report
+# did not show; on p21, the router stopped after its 12 iterations with 21 violations, 18 of
+# them shorts between fill nets and held nets, so later rounds get 20 iterations.
 set routed $fill_set
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   set held [hold_nets $routed]
   clear_pin_access
   set report [expr {$round == 1 ? "$out/fill_pins_drc.rpt" : "$out/fill_pins_drc_$round.rpt"}]
-  detailed_route -droute_end_iter 12 -output_drc $report -verbose 1
+  detailed_route -droute_end_iter [expr {$round == 1 ? 12 : 20}] -output_drc $report -verbose 1
   release_nets $held
   set window_report [expr {$round == 1 ? "$out/fill_pins_window_drc.rpt" : "$out/fill_pins_window_drc_$round.rpt"}]
   set markers [window_markers $window_report]
@@ -324,12 +326,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {![llength $markers]} break
   set routed [dict create]
   foreach sources $markers {
+    set fill_sources 0
     foreach source $sources {
-      if {![regexp {^net:(.+)$} $source -> name] || ![dict exists $fill_set $name]} {
-        error "a violation in the window involves $source, not a fill net alone ([file tail $window_report])"
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $fill_set $name]} {
+        dict set routed $name 1
+        incr fill_sources
       }
-      dict set routed $name 1
     }
+    if {!$fill_sources} { error "a violation in the window involves no fill net: $sources ([file tail $window_report])" }
   }
   if {$round == $rounds} break
   puts "ECO round [expr {$round + 1}] routes [dict keys $routed] again"
