@@ -213,6 +213,12 @@ default of 51 ohm/um is that of the lowest layers and clock nets route on M4 to 
   resized leaves, and one bound for every net split its way up to the gates' outputs (130 to
   180 ps), hence the two bounds. Sign-off limits the slew at clock pins only. In run p21 the stage
   sized 139 drivers and split 22 nets, and the worst clock pin read 46.5 ps on the estimate.
+* The tree builder's sink clusters ignore macros. A net with clock pins whose loads lie on both
+  sides of a macro is therefore split at the macro, whatever its estimate: in run p21 three
+  leaves that joined registers across the KCC macros read 35 ps on the estimate and up to
+  69.4 ps at SS on the routes, where the median leaf reads within 1 ps of its estimate. A net on
+  a port, or driven from the port's net, is never split, since its twin or moved driver would
+  lengthen the port's own net.
 * ``cfg_clk`` drives about 140 flops and ``clk`` about 11,900, so the ``cfg_clk`` tree comes out
   some 230 ps shorter. A chain of BUFx4 between the ``cfg_clk`` port and its tree delays it to the
   ``clk`` tree's mean register arrival at SS (``flow/balance.tcl``), so the paths between the two

@@ -37,6 +37,11 @@ p20  d94a5ef  global route  -58.5     -14.99    5.1   0              25,127    8
 p20  d94a5ef  extracted     -90.4     -23.81    -3.8  0         0              82,250
 p20  d94a5ef  repair swaps  +5.8      0         2.3   0         0              82,250
 p20  d94a5ef  sign-off      +5.8      0         2.3   0         0              82,234
+p21  d94a5ef  clock tree    -24.3     -0.03     10.0                 25,111    82,250
+p21  d94a5ef  global route  -35.1     -5.63     1.1   0              25,128    82,250
+p21  d94a5ef  extracted     -85.6     -19.30    -5.5  0         0              82,250
+p21  d94a5ef  sign-off      +10.0     0         2.0   0         0              82,234
+p22  d94a5ef  clock tree    -23.8     -0.03     10.0                 25,102    82,250
 ===  =======  ============  ========  ========  ====  ========  ===  ========  =======
 
 From p09 on, slack is with propagated clocks after the tree, at SS and FF together, and area is
@@ -61,7 +66,9 @@ and its third from the whole sign-off run of the rebuild at ``f2b98aa``, which f
 data slew checks (``p19-clock-gating.rst``). p20 carries the three RTL repairs of release 1.1 and
 was made from an empty build folder at 12 threads; its hold figures after the tree are at FF and
 SS together, and its last row is the routed repair's own figure after its swaps
-(``p20-defect-repairs.rst``).
+(``p20-defect-repairs.rst``). p21 and p22 redo the flow from the tree stage on p20's placement,
+each with a change to the clock slew work of that stage; p21's sign-off fails only the clock
+slew limit and the record (``p21-clock-slew.rst``).
 
 Empty cells were not measured at that stage. At global route the worst slack is -1,302.5 ps in p03
 and -231.6 ps in p06. Run p05 redrew only the grid of p03's placement, to measure IR drop.

@@ -1,0 +1,103 @@
+p21 and p22: clock slew of the register tree
+============================================
+
+Run p20 failed the clock slew limit (60 ps at TT) on 12 register clock pins of one leaf. Runs
+p21 and p22 repeat the flow from the tree stage on p20's placement, with the RTL of p20, at 12
+threads. Each changes only the tree stage; the ECO fill-pin step changed between them too.
+
+p21: macro buffers on feeds of their own, tighter sizing
+---------------------------------------------------------
+
+Changes to the tree stage (``07892ec``):
+
+- The macro clock buffers that would share a leaf's feed net get a feed buffer of their own, a
+  sibling of that net's driver. In p20 eight of them loaded the feed net of
+  ``clknet_leaf_3_clk_regs`` to 87.5 ps at SS on the routes.
+- Clock driver sizing estimates the wires again before each pass. ``replace_cell`` leaves the
+  nets on a resized cell without parasitics, so the second pass of p20 read their slews too low
+  (a probe of the stage found a BUFx12 net at 84.5 ps once re-estimated).
+- The bound is 40 ps at SS on nets with clock pins among their loads and 60 ps on nets that feed
+  only clock buffers and gates. A BUFx16f still above its bound is split: a twin on the same
+  input net takes the half of its loads beyond the median.
+
+A probe with one bound of 40 ps on every net split its way up to the clock gates' outputs and the
+root (130 to 180 ps there), hence the two bounds. Sign-off limits the slew at clock pins only.
+
+===================  ==========  =========  =========  ====================================
+stage                setup ps    TNS ns     hold ps    notes
+===================  ==========  =========  =========  ====================================
+clock tree, repair   -24.32      -0.03      +10.00     139 drivers sized, 22 nets split;
+                                                       worst clock pin 46.5 ps SS (estimate)
+global route         -35.11      -5.63      +1.09      no overflow (p20: -58.5 ps)
+detailed route                                         clean, 4,696 s
+extracted routes     -85.63      -19.30     -5.53 FF   864 endpoints
+repair, data swaps   -11.65                 +0.44 FF   447 setup and 24 hold swaps
+repair, clock swaps  +10.03      0          +2.01 FF   31 clock buffer and register swaps
+===================  ==========  =========  =========  ====================================
+
+The repair stage took 495 s (p20: 2,023 s) and changed no wire. Its clock slew section left six
+register clock pins of the KCC between 68.3 and 69.4 ps at SS after an SLVT swap of their leaf.
+
+``make signoff THREADS=12`` at ``07892ec`` with the fill-pin step of ``146e92a``, without
+``--record``::
+
+   PASS  slack        36 of 36 items passed, 697 s
+   PASS  electrical   13 of 13 items passed, 688 s
+   PASS  routing      6 of 6 items passed, 1995 s
+   PASS  mutants      2 of 2 items passed, 1787 s
+   OPEN  clocks       14 of 16 items passed, 1488 s
+           fail slew/func/TT: 65.826 ps (at most 60), u_kcc/w_ctx[23]$_DFFE_PP_/CLK;
+             6 of 12054 pins over
+   OPEN  record       15 of 20 items passed, 0 s
+   SIGNOFF OPEN skr (not signed off): 28 passed; open: clocks, record
+
+Setup is +10.0 ps at SS and hold +2.0 ps at FF. Mutants are caught 30 of 30, and 19 of 20 in
+control. IR drop is 1.50%, and ``cell_power_mw`` is 16.77 mW (clock 5.04 mW; power_mw 102.6),
+an estimate on the typical-only SRAM views. The own checks passed on p21's final database and
+netlist: floorplan and Vt mix, scan shift and four-state reset, each with its fault case failing.
+
+Why the six pins stay over
+--------------------------
+
+On p21's extracted routes, each clock net with clock pins was compared with its own placement
+estimate (every net of the tree, estimate at SS with M5's resistance). The median leaf reads
+within 1 ps of its estimate. Three leaves read 21 to 34 ps more, all of the register tree near
+the KCC:
+
+==========================  =====  ========  ========  ========================================
+net                         loads  estimate  routed    loads at x (um)
+==========================  =====  ========  ========  ========================================
+``clknet_leaf_0_clk_regs``  20     35.4 ps   69.4 ps   14.5 to 14.9, 37.9 to 42.8, 73.1 to 76.5
+``clknet_leaf_3_clk_regs``  10     34.3 ps   57.4 ps   11.8 to 15.1, 38.1 to 40.0, 72.6
+``clknet_leaf_175_clk_...``  20     35.4 ps   56.6 ps   74.9 to 75.9, 107.9 to 109.7
+==========================  =====  ========  ========  ========================================
+
+Each joins registers in the channels on both sides of a KCC data or tag macro (``u_data0`` at
+x = 18.5 to 35.2 um, ``u_data1`` at 53.6 to 70.3 um, ``u_tag2`` at 97.1 to 105.5 um), since the
+tree builder's sink clusters ignore macros. Wire length alone does not explain it: a leaf of
+62.6 um on the same channels read 2.5 ps below its estimate.
+
+p22: leaves split at macros
+---------------------------
+
+The tree stage now splits a net with clock pins whose loads straddle a macro at that macro,
+whatever its estimate, and leaves whole a net on a port or driven from the port's net (a probe
+moved the root's first buffer and took ``clk`` from 72 to 227 ps at SS). In p22's tree stage:
+118 drivers sized, 22 nets split on their bound and 36 at macros; every clock pin at 39.9 ps or
+less on the estimate; setup -23.75 ps and hold +10.0 ps after the stage's repair.
+
+ECO revision
+------------
+
+The fill-pin step stopped in both rounds of this work:
+
+- On p20's pair-output database (a scratch run), round 1 left the 10 markers of run e05, an
+  8 nm gap between two via enclosures of ``fill_data[132]`` on M2 and one of ``fill_data[148]``
+  on M3. A second round that routed those two nets again with every other net held left none
+  (``146e92a``).
+- In p21's sign-off run the router ended round 1 after its 12 iterations with 21 violations, 18
+  of them shorts between fill nets and held nets, and the step stopped, since it then accepted
+  a further round only for markers on fill nets alone. Now every marker must involve a fill net,
+  whose wires go to the next round with 20 iterations, and a marker without a fill net stops the
+  step. A short planted between a special net and a held net that is not a fill net stops it as
+  it must.

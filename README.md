@@ -34,24 +34,23 @@ the clock gating of the power work (8,466 of 12,055 flops behind 80 clock gates)
 The bench has a test of each, seen to fail before the repair, and the separate-guard rate is now
 a figure of the bench (333 per 1,000 cycles, the specification's goal). Bench, coverage (99.5% of
 lines, 98.7% of branches) and mutants pass. Run p20 laid the
-base revision out from an empty build folder, and e05 is the ECO revision on p20's routed database
-(`runs/p20-defect-repairs.rst`). The routed repair closes setup and hold with flavour swaps
-alone (setup +5.8 ps at SS, hold +2.3 ps at FF in the stage's own view, from -90.4 ps on the
-extracted routes). One `make signoff THREADS=12` at `15006ed` gives SIGNOFF OPEN on the base, 28 checks passed:
-setup +5.8 ps at SS and hold +2.3 ps at FF, electrical, routing, lvs, drc, ir, equiv, rtl and
-mutants (30 of 30, 19 of 20 in control) among them, and standard-cell power of 16.39 mW against
-the 19.7 mW goal (`cell_power_mw`, an estimate on the typical-only SRAM views). The own checks
-pass on the final netlist (floorplan and Vt mix, scan shift, four-state reset, each fault case).
+base revision out from an empty build folder (`runs/p20-defect-repairs.rst`), and runs p21 and p22
+repeat it from the tree stage with changes to the clock slew work of that stage
+(`runs/p21-clock-slew.rst`). One `make signoff THREADS=12` at `07892ec` gives SIGNOFF OPEN on
+p21, 28 checks passed: setup +10.0 ps at SS and hold +2.0 ps at FF, electrical, routing, lvs,
+drc, ir, equiv, rtl and mutants (30 of 30, 19 of 20 in control) among them, and standard-cell
+power of 16.77 mW against the 19.7 mW goal (`cell_power_mw`, an estimate on the typical-only SRAM
+views). The own checks pass on p21's final netlist (floorplan and Vt mix, scan shift, four-state
+reset, each fault case).
 
 Three things stand between release 1.1 and sign-off, each listed in `signoff/pending`:
 
-- clocks: 12 register clock pins on one leaf of the register tree read up to 74.3 ps at TT against
-  60 ps. The tree stage now sizes clock drivers against 52 ps at SS on its estimate, and the routes
-  read about 1.5 times that there. A tighter bound needs the tree and both routes again (about
-  1.7 h at 12 threads).
-- The ECO revision (e05) was not built. Its fill-pin step now checks its window for violations
-  after the reroute, and stops on 10 markers of two fill nets alone, which the router's own report
-  does not show. They have not been judged by sign-off.
+- clocks: on p21, 6 register clock pins of the KCC read 65.8 ps at TT against 60 ps. Their leaf
+  joins registers on both sides of the KCC data macros, and its routes read twice its placement
+  estimate. The tree stage now splits such leaves at the macros (run p22, not yet signed off).
+- The ECO revision was not built. On p21 the fill-pin step's router left 21 violations in its
+  window, and the step stopped. It now routes the fill nets of each marker again in further
+  rounds.
 - record: the 1.1 figures are recorded with the first run that passes every other check.
 
 Release 1.0 below stays the released design.
@@ -103,7 +102,7 @@ that respect.
 | outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 58.7% final | same outline |
 | SLVT share | 25% of cells at most | 4.6% (95,515 LVT, 4,094 RVT, 4,827 SLVT) | 4.6% |
 | routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; 0 violations |
-| standard-cell power | 19.7 mW at most from release 1.1 (`cell_power_mw`, workload at TT) | 24.70 mW at release 1.0 (p15); 16.35 mW at 1.1 in p19's sign-off run, which fails clocks and electrical (estimate) | not run for 1.1 |
+| standard-cell power | 19.7 mW at most from release 1.1 (`cell_power_mw`, workload at TT) | 24.70 mW at release 1.0 (p15); 16.77 mW at 1.1 in p21's sign-off run, which fails the clock slew limit (estimate) | not run for 1.1 |
 | static IR drop | 2% per rail | VDD 1.31%, VSS 1.50% | passes (VDD 1.31%, VSS 1.50%) |
 | scan | 8 chains, shift on the final netlist | 7 chains of 1,702 or 1,703 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
