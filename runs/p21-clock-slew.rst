@@ -59,18 +59,19 @@ netlist: floorplan and Vt mix, scan shift and four-state reset, each with its fa
 Why the six pins stay over
 --------------------------
 
-On p21's extracted routes, each clock net with clock pins was compared with its own placement
-estimate (every net of the tree, estimate at SS with M5's resistance). The median leaf reads
+On p21's routed database, the slew of each clock net with clock pins on the extracted routes was
+compared with the placement estimate of the same database (at SS, M5's resistance), in a scratch
+script. The median leaf reads
 within 1 ps of its estimate. Three leaves read 21 to 34 ps more, all of the register tree near
 the KCC:
 
-==========================  =====  ========  ========  ========================================
-net                         loads  estimate  routed    loads at x (um)
-==========================  =====  ========  ========  ========================================
-``clknet_leaf_0_clk_regs``  20     35.4 ps   69.4 ps   14.5 to 14.9, 37.9 to 42.8, 73.1 to 76.5
-``clknet_leaf_3_clk_regs``  10     34.3 ps   57.4 ps   11.8 to 15.1, 38.1 to 40.0, 72.6
-``clknet_leaf_175_clk_...``  20     35.4 ps   56.6 ps   74.9 to 75.9, 107.9 to 109.7
-==========================  =====  ========  ========  ========================================
+============================  =====  ========  =======  ========================================
+net                           loads  estimate  routed   loads at x (um)
+============================  =====  ========  =======  ========================================
+``clknet_leaf_0_clk_regs``    20     35.4 ps   69.4 ps  14.5 to 14.9, 37.9 to 42.8, 73.1 to 76.5
+``clknet_leaf_3_clk_regs``    10     34.3 ps   57.4 ps  11.8 to 15.1, 38.1 to 40.0, 72.6
+``clknet_leaf_175_clk_regs``  20     35.4 ps   56.6 ps  74.9 to 75.9, 107.9 to 109.7
+============================  =====  ========  =======  ========================================
 
 Each joins registers in the channels on both sides of a KCC data or tag macro (``u_data0`` at
 x = 18.5 to 35.2 um, ``u_data1`` at 53.6 to 70.3 um, ``u_tag2`` at 97.1 to 105.5 um), since the
