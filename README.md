@@ -223,10 +223,14 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
   (p19: -44.0 and -42.1 ps). The routed repair closes it with Vt swaps of data cells, clock buffers
   and registers (869 in p20), which leaves flops and clock buffers no longer all LVT. Hanging the
   gates on the register tree was tried in p19 and did not fit (run record).
-- The tree stage holds clock drivers to 52 ps at SS on the placement estimate, and the extracted
-  routes read about 1.5 times that on one leaf of p20 (12 register clock pins at 77 to 79 ps at
-  SS, 74.3 ps at TT against 60 ps). The leaf's input net also carries eight of the macro clock
-  buffers that the tree stage adds.
+- The tree stage judges clock slew on the placement estimate. Most leaves route within a few ps
+  of it, but leaves that straddle the KCC macros read up to twice it in p21 (69.4 ps at SS for
+  35.4 ps), so it now splits such leaves at the macros. Whether that holds the 60 ps limit at TT
+  rests on run p22, and no margin for other routed outliers is built in.
+- The ECO fill-pin step routes the 162 fill nets in a window with every other net held as fixed
+  wires. Its router left 21 violations there on p21's base, and further rounds route the fill
+  nets of each marker again; on a base where three rounds do not clear the window, the step
+  stops.
 - The routed repair cannot add or resize a cell within reasonable time: the router, started on a
   database read in, routes the whole block again (998,151 guides), and in p19 it stopped on a pin
   without an access point on its first attempt and took over 40 minutes a pass on its second.
