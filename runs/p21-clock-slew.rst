@@ -87,6 +87,20 @@ moved the root's first buffer and took ``clk`` from 72 to 227 ps at SS). In p22'
 118 drivers sized, 22 nets split on their bound and 36 at macros; every clock pin at 39.9 ps or
 less on the estimate; setup -23.75 ps and hold +10.0 ps after the stage's repair.
 
+===================  ==========  =========  =========  ====================================
+stage                setup ps    TNS ns     hold ps    notes
+===================  ==========  =========  =========  ====================================
+clock tree, repair   -23.75      -0.03      +10.00     118 drivers sized, 22 + 36 nets split
+global route         -42.61      -6.42      +5.56      no overflow
+detailed route                                         clean, 4,324 s
+extracted routes     -84.29      -16.73     -1.45 FF   884 endpoints
+repair, data swaps   -25.18                 +1.13 FF   581 setup and 18 hold swaps
+repair, clock swaps  +2.27       0          +2.11 FF   36 clock buffer and register swaps
+===================  ==========  =========  =========  ====================================
+
+The repair stage's clock slew section found no register clock pin above 62 ps at SS on p22's
+extracted routes (p21: six, up to 69.4 ps). It changed no wire; SLVT is 5.31% of the cells.
+
 ECO revision
 ------------
 
@@ -102,3 +116,6 @@ The fill-pin step stopped in both rounds of this work:
   whose wires go to the next round with 20 iterations, and a marker without a fill net stops the
   step. A short planted between a special net and a held net that is not a fill net stops it as
   it must.
+
+``p22-final-layout.jpg`` is p22's final database (``make flow-image-final``): the 16 macros in
+their row along the south edge, signal wires over the rest.

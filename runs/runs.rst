@@ -42,6 +42,9 @@ p21  d94a5ef  global route  -35.1     -5.63     1.1   0              25,128    8
 p21  d94a5ef  extracted     -85.6     -19.30    -5.5  0         0              82,250
 p21  d94a5ef  sign-off      +10.0     0         2.0   0         0              82,234
 p22  d94a5ef  clock tree    -23.8     -0.03     10.0                 25,102    82,250
+p22  d94a5ef  global route  -42.6     -6.42     5.6   0              25,119    82,250
+p22  d94a5ef  extracted     -84.3     -16.73    -1.5  0         0              82,250
+p22  d94a5ef  repair swaps  +2.3      0         2.1   0         0              82,250
 ===  =======  ============  ========  ========  ====  ========  ===  ========  =======
 
 From p09 on, slack is with propagated clocks after the tree, at SS and FF together, and area is
