@@ -101,6 +101,30 @@ repair, clock swaps  +2.27       0          +2.11 FF   36 clock buffer and regis
 The repair stage's clock slew section found no register clock pin above 62 ps at SS on p22's
 extracted routes (p21: six, up to 69.4 ps). It changed no wire; SLVT is 5.31% of the cells.
 
+Sign-off of p22
+---------------
+
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at ``b0f7a54``::
+
+   PASS  slack        36 of 36 items passed, 980 s
+   PASS  electrical   13 of 13 items passed, 976 s
+   PASS  routing      6 of 6 items passed, 2293 s
+   PASS  mutants      2 of 2 items passed, 1841 s
+   FAIL  clocks       16 of 17 items passed, 1752 s
+           fail pending/*: nothing fails under the pending row skr:clocks: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row skr:record: remove the row
+   SIGNOFF FAIL skr (not signed off): 27 passed; failed: clocks, record
+
+Both failures are the pending rows of p20 and p21, which no longer apply, and the rows are
+removed. Setup is +2.3 ps at SS, hold +2.1 ps at FF, clock slew 43.2 ps at TT and clock skew
+70.4 ps. ``cell_power_mw`` is 16.79 mW (clock 5.05 mW, power_mw 102.6), an estimate on the
+typical-only SRAM views, and IR drop 1.50%. The run recorded its figures in ``signoff.csv``.
+The run was made from a second checkout of the repository, where the lock check had no locked
+files to compare and was not applicable; it passed in p21's run. The own checks passed on p22's
+final netlist, each fault case failing. A whole run with the pending list as it now stands was
+not made.
+
 ECO revision
 ------------
 
@@ -119,3 +143,6 @@ The fill-pin step stopped in both rounds of this work:
 
 ``p22-final-layout.jpg`` is p22's final database (``make flow-image-final``): the 16 macros in
 their row along the south edge, signal wires over the rest.
+
+On p22 the fill-pin step was clean in its first round (run e06), and the revision changed 2 cells
+(0.002%). Its sign-off run had not ended when this record was written.

@@ -36,22 +36,22 @@ a figure of the bench (333 per 1,000 cycles, the specification's goal). Bench, c
 lines, 98.7% of branches) and mutants pass. Run p20 laid the
 base revision out from an empty build folder (`runs/p20-defect-repairs.rst`), and runs p21 and p22
 repeat it from the tree stage with changes to the clock slew work of that stage
-(`runs/p21-clock-slew.rst`). One `make signoff THREADS=12` at `07892ec` gives SIGNOFF OPEN on
-p21, 28 checks passed: setup +10.0 ps at SS and hold +2.0 ps at FF, electrical, routing, lvs,
-drc, ir, equiv, rtl and mutants (30 of 30, 19 of 20 in control) among them, and standard-cell
-power of 16.77 mW against the 19.7 mW goal (`cell_power_mw`, an estimate on the typical-only SRAM
-views). The own checks pass on p21's final netlist (floorplan and Vt mix, scan shift, four-state
-reset, each fault case).
+(`runs/p21-clock-slew.rst`). One `make signoff THREADS=12 SIGNOFF_ARGS=--record` on p22 at
+`b0f7a54` passes every check of the base but two, which fail only because their pending rows
+(clocks, record) no longer apply, and those rows are now removed: setup +2.3 ps at SS, hold
++2.1 ps at FF, clock slew 43.2 ps at TT (60 ps allowed; p21 failed at 65.8 ps), electrical,
+routing, lvs, drc, ir, equiv, rtl, gatesim and mutants (30 of 30, 19 of 20 in control) among
+them. Standard-cell power is 16.79 mW against the 19.7 mW goal (`cell_power_mw`, an estimate on
+the typical-only SRAM views). The run recorded its figures in `runs/signoff.csv`. The own checks
+pass on p22's final netlist (floorplan and Vt mix, scan shift, four-state reset, each fault case).
 
-Three things stand between release 1.1 and sign-off, each listed in `signoff/pending`:
+Open before release 1.1, listed in `signoff/pending`:
 
-- clocks: on p21, 6 register clock pins of the KCC read 65.8 ps at TT against 60 ps. Their leaf
-  joins registers on both sides of the KCC data macros, and its routes read twice its placement
-  estimate. The tree stage now splits such leaves at the macros (run p22, not yet signed off).
-- The ECO revision was not built. On p21 the fill-pin step's router left 21 violations in its
-  window, and the step stopped. It now routes the fill nets of each marker again in further
-  rounds.
-- record: the 1.1 figures are recorded with the first run that passes every other check.
+- A whole sign-off run of the base with the pending list as it now stands, which should give
+  SIGNOFF PASS, was not made.
+- The ECO revision (run e06) on p22 was built: the fill-pin step was clean in its first round,
+  and 2 cells changed (0.002%). Its sign-off run had not ended when this was written.
+- The release runs (`signoff run --release`) of both revisions.
 
 Release 1.0 below stays the released design.
 
@@ -102,7 +102,7 @@ that respect.
 | outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 58.7% final | same outline |
 | SLVT share | 25% of cells at most | 4.6% (95,515 LVT, 4,094 RVT, 4,827 SLVT) | 4.6% |
 | routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; 0 violations |
-| standard-cell power | 19.7 mW at most from release 1.1 (`cell_power_mw`, workload at TT) | 24.70 mW at release 1.0 (p15); 16.77 mW at 1.1 in p21's sign-off run, which fails the clock slew limit (estimate) | not run for 1.1 |
+| standard-cell power | 19.7 mW at most from release 1.1 (`cell_power_mw`, workload at TT) | 24.70 mW at release 1.0 (p15); 16.79 mW at 1.1 in p22's sign-off run (estimate) | not run for 1.1 |
 | static IR drop | 2% per rail | VDD 1.31%, VSS 1.50% | passes (VDD 1.31%, VSS 1.50%) |
 | scan | 8 chains, shift on the final netlist | 7 chains of 1,702 or 1,703 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
