@@ -169,7 +169,8 @@ and the trial route still has no overflow.
 
 Sign-off's ``ir`` check computes the static drop of each rail on the final layout, with the
 power of the testbench's workload and the stated macro power, fed from the bump points above. On
-the checkerboard array of bumps, run p15 measured 1.31% on VDD and 1.50% on VSS at 110.5 mW. The
+the checkerboard array of bumps, run p22 (release 1.1) measured 1.31% on VDD and 1.50% on VSS at
+102.6 mW. The
 macro power rests on the typical-only SRAM views and the stated allowance, so these figures are
 estimates in that respect. ``make flow-ir`` still gives OpenROAD's own estimate on the placed
 design, with inputs toggling at 0.2 per cycle instead of the workload's activity, so it serves

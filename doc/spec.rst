@@ -541,7 +541,7 @@ the port budget of those two inputs also binds at the gate enables, where the sl
 with the port paths.
 
 The five lane context banks (318 flops each) and the CSR registers (392 flops) were gated before
-these, so 8,466 of the 12,055 flops are behind gates. The pair output register, the request and
+these, so 8,466 of the 12,054 flops are behind gates. The pair output register, the request and
 translation pipeline registers (PT, PA, the lane restore copies) and the K1, W1 and K2 queue
 registers load in most cycles and stay on the ungated tree.
 

@@ -144,5 +144,46 @@ The fill-pin step stopped in both rounds of this work:
 ``p22-final-layout.jpg`` is p22's final database (``make flow-image-final``): the 16 macros in
 their row along the south edge, signal wires over the rest.
 
-On p22 the fill-pin step was clean in its first round (run e06), and the revision changed 2 cells
-(0.002%). Its sign-off run had not ended when this record was written.
+On p22 the fill-pin step was clean in its first round (run e06). ECO (a) swapped two cells on the
+path to ``pair_valid`` to SLVT (pair outputs -13.9 ps before, +10.9 ps after, against 611 ps),
+so the revision changed 2 cells (0.002%).
+
+Sign-off of release 1.1
+-----------------------
+
+With the pending list empty, ``make signoff THREADS=12 SIGNOFF_ARGS=--record`` at ``a769fcd`` on
+p22's and e06's build folders found every flow and ECO stage up to date by content and redid only
+the GDS stream, which make judges by date::
+
+   PASS  clocks       16 of 16 items passed, 1516 s
+   PASS  mutants      2 of 2 items passed, 1728 s
+   PASS  routing      6 of 6 items passed, 2084 s
+   SIGNOFF PASS skr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   PASS  frozen       8 of 8 items passed, 430 s
+   PASS  routing      6 of 6 items passed, 2051 s
+   PASS  goals        10 of 10 items passed, 0 s
+   SIGNOFF PASS skr_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The base's figures equal those recorded by the p22 run at ``b0f7a54``, and the ECO revision's
+figures were recorded. In e06, clock slew is 43.3 ps at TT, setup +2.3 ps at SS, hold +2.1 ps at
+FF and +7.3 ps at SS, IR drop 1.50%, the frozen check finds no change to ports, tree, logic,
+placement or pins, and 162 fill nets are rerouted with no violation. The own checks passed on
+both revisions, each fault case failing: floorplan and Vt mix (5.3% SLVT), pin sides (162 fill
+pins on the north edge, 494 other pins where the base has them), scan shift and four-state reset.
+
+``signoff run --release`` on each configuration at ``a769fcd``::
+
+   PASS  mutants      2 of 2 items passed, 1621 s
+           note: survivor 91 (control): rtl/skr_kcc.sv:209: ...
+           note: survivor 102 (control): rtl/skr_lane.sv:518: ...
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS skr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS skr_eco: 31 passed; not applicable: antenna, levels, faults
+
+At a release the design's bench binds alone, which catches 30 of 30 mutants and 18 of 20 in
+control; the extra bench catches mutant 91 as well. ``make handoff`` then wrote the views of both
+revisions from p22's and e06's databases, each timing view in a session of its own (the slow
+view gives ``pair_valid`` 804 ps from the clock, the fast view 474 ps).

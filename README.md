@@ -21,8 +21,9 @@ The specification is in `doc/`: `spec.rst` (function, formats, pipeline, units),
 
 ## Status
 
-Release 1.1 is not signed off. Its RTL repairs three defects that showed at the ports, and holds
-the clock gating of the power work (8,466 of 12,055 flops behind 80 clock gates):
+Release 1.1 is signed off: both revisions give SIGNOFF PASS, and nothing is pending. Its RTL
+repairs three defects that showed at the ports, and holds the clock gating of the power work
+(8,466 of 12,054 flops behind 80 clock gates):
 
 - a lane's translation miss could take a miss tag that a lookup in flight had reserved, so a
   layout miss was never sent and its request never ended, or a tag was sent twice;
@@ -32,82 +33,59 @@ the clock gating of the power work (8,466 of 12,055 flops behind 80 clock gates)
   guard translations of a request share a PTC bank, against one every three cycles.
 
 The bench has a test of each, seen to fail before the repair, and the separate-guard rate is now
-a figure of the bench (333 per 1,000 cycles, the specification's goal). Bench, coverage (99.5% of
-lines, 98.7% of branches) and mutants pass. Run p20 laid the
-base revision out from an empty build folder (`runs/p20-defect-repairs.rst`), and runs p21 and p22
-repeat it from the tree stage with changes to the clock slew work of that stage
-(`runs/p21-clock-slew.rst`). One `make signoff THREADS=12 SIGNOFF_ARGS=--record` on p22 at
-`b0f7a54` passes every check of the base but two, which fail only because their pending rows
-(clocks, record) no longer apply, and those rows are now removed: setup +2.3 ps at SS, hold
-+2.1 ps at FF, clock slew 43.2 ps at TT (60 ps allowed; p21 failed at 65.8 ps), electrical,
-routing, lvs, drc, ir, equiv, rtl, gatesim and mutants (30 of 30, 19 of 20 in control) among
-them. Standard-cell power is 16.79 mW against the 19.7 mW goal (`cell_power_mw`, an estimate on
-the typical-only SRAM views). The run recorded its figures in `runs/signoff.csv`. The own checks
-pass on p22's final netlist (floorplan and Vt mix, scan shift, four-state reset, each fault case).
+a figure of the bench (333 per 1,000 cycles, the specification's goal).
 
-Open before release 1.1, listed in `signoff/pending`:
+Run p20 laid the base revision out from an empty build folder (`runs/p20-defect-repairs.rst`).
+Runs p21 and p22 repeat it from the tree stage, each with a change to the clock slew work of that
+stage (`runs/p21-clock-slew.rst`). The ECO revision, run e06, is built on p22's routed database.
+One `make signoff THREADS=12 SIGNOFF_ARGS=--record` at `a769fcd`, on p22's and e06's build
+folders, found every flow and ECO stage up to date by content and redid only the GDS stream:
 
-- A whole sign-off run of the base with the pending list as it now stands, which should give
-  SIGNOFF PASS, was not made.
-- The ECO revision (run e06) on p22 was built: the fill-pin step was clean in its first round,
-  and 2 cells changed (0.002%). Its sign-off run had not ended when this was written.
-- The release runs (`signoff run --release`) of both revisions.
-
-Release 1.0 below stays the released design.
-
-Release 1.0 has both revisions signed off. Run p15 made them from a clean checkout of `2664253` with an empty
-build folder, by one `make signoff THREADS=12 SIGNOFF_ARGS=--record`
-(`runs/p15-clean-checkout.rst`):
-
-- The base gives SIGNOFF PASS with 29 checks passed: setup +1.5 ps at SS, hold +2.4 ps at FF.
-- The ECO revision (run e03), built on p15's routed database, gives SIGNOFF PASS with 30 checks
-  passed, frozen, routing and the 3% goal among them. Four cells swapped (0.004%) give the pair
-  outputs +23.9 ps against their 611 ps budget, and the fill bus is on the western half of the
-  north edge with 162 nets rerouted.
+- The base gives SIGNOFF PASS with 29 checks passed: setup +2.3 ps at SS, hold +2.1 ps at FF,
+  clock slew 43.2 ps at TT (60 ps allowed), IR drop 1.50%, mutants 30 of 30 and 19 of 20 in
+  control. Standard-cell power is 16.79 mW against the 19.7 mW goal (`cell_power_mw`, an
+  estimate on the typical-only SRAM views).
+- The ECO revision gives SIGNOFF PASS with 30 checks passed. Two cells swapped (0.002%) give the
+  pair outputs +10.9 ps against their 611 ps budget, and the 162 fill nets are rerouted to the
+  western half of the north edge with no violation.
 - The own checks pass on both: floorplan and Vt mix, pin sides, scan shift and four-state reset.
   Each fault case fails as it must.
 
-The databases of p15 and e03 equal, byte for byte, those of p14 and e02, which were made from
-p13's build with the repair stage redone (`runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`).
-The hand-off views were written from p14's and e02's databases (`make handoff`).
-
-Run p17 repeated the flow from an empty build folder on a replaced build machine and signed off
-`0e8fc2b`, which adds the lane resume rule to the specification and its test to the bench
-(`runs/p17-lane-resume.rst`). Both revisions give SIGNOFF PASS again (29 and 30 checks passed),
-with the same final figures and the same recorded figures as p15, and mutants 29 of 30.
-Run p18 signed off `428ed18` on p17's build, which adds the rules for tag choice and drain to the
-specification and a test of them to the bench (`runs/p18-layout-miss-order.rst`). Both revisions
-give SIGNOFF PASS (29 and 30 checks passed) with p15's figures, and every mutant is caught.
+`signoff run --release` at `a769fcd` on the same build folders gives SIGNOFF PASS on both
+configurations (30 and 31 checks passed, the record within its bounds). At a release the design's
+bench binds alone: 30 of 30 mutants and 18 of 20 in control, coverage 99.5% of lines and 98.7%
+of branches. The hand-off views of both revisions were written from p22's and e06's databases by
+`make handoff` (`build/handoff`, not committed).
 
 ## Targets and results
 
-Measured figures are from the sign-off runs named in each column (`runs/p15-clean-checkout.rst`,
-`runs/p13-full-flow.rst`, `runs/e02-eco-revision.rst`, and `runs/p18-layout-miss-order.rst` for
-the mutants). Timing, power and IR figures rest on the typical-only SRAM views and are estimates in
-that respect.
+Measured figures are from the sign-off runs of release 1.1 (`runs/p21-clock-slew.rst`): run p22
+for the base revision and run e06 for the ECO revision, both by `make signoff` at `a769fcd`.
+Timing, power and IR figures rest on the typical-only SRAM views and are estimates in that
+respect.
 
-| target | specification | base revision, run p15 | ECO revision, run e03 |
+| target | specification | base revision, run p22 | ECO revision, run e06 |
 |---|---|---|---|
-| clock `clk` | 1.111 ns at SS, 0.63 V, 100 C | setup +1.5 ps at SS in `func` (p13: -1.1 ps, 1 endpoint) | +1.5 ps |
-| hold | met at SS and FF | +2.4 ps at FF, +7.9 ps at SS | +2.4 ps at FF |
-| insertion delay | given to the parent | `clk` 317 ps, `cfg_clk` 357 ps at SS (mean register arrival, routed) | tree unchanged |
-| clock slew | 60 ps at TT | 52.6 ps | tree unchanged |
-| port budgets | req 444 ps, fill 555 ps, miss and pair 500 ps (ECO: pair 611 ps), CSR 1.11 ns | met | met; pair outputs +23.9 ps at 611 ps |
+| clock `clk` | 1.111 ns at SS, 0.63 V, 100 C | setup +2.3 ps at SS in `func` | +2.3 ps |
+| hold | met at SS and FF | +2.1 ps at FF, +6.9 ps at SS | +2.1 ps at FF, +7.3 ps at SS |
+| insertion delay | given to the parent | `clk` 376 ps, `cfg_clk` 409 ps at SS (mean register arrival, routed) | same tree |
+| clock slew | 60 ps at TT | 43.2 ps | 43.3 ps |
+| port budgets | req 444 ps, fill 555 ps, miss and pair 500 ps (ECO: pair 611 ps), CSR 1.11 ns | met | met; pair outputs +10.9 ps at 611 ps |
 | fill pins | west edge, northern half | west edge, northern half | western half of the north edge |
 | first pair latency | 12 cycles at most | 11 cycles (bench) | same RTL |
 | signature requests | 500 per 1,000 cycles | 500 (bench) | same RTL |
-| separate-guard requests | 333 per 1,000 cycles (one every three cycles), data and guard translations in one PTC bank | 294 before the repair, 333 after it (bench; run p20's RTL) | same RTL |
+| separate-guard requests | 333 per 1,000 cycles (one every three cycles), data and guard translations in one PTC bank | 333 (bench; 294 before the repair) | same RTL |
 | segment pairs | 1,000 per 1,000 cycles | 1,000 (bench) | same RTL |
-| size | 86,000 cells planned (the requirements estimated about 48,000); 172,000 at most | 85,880 cells at synthesis, 85,527 by the size check | 4 cells changed (0.004%, at most 3%) |
-| outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 58.7% final | same outline |
-| SLVT share | 25% of cells at most | 4.6% (95,515 LVT, 4,094 RVT, 4,827 SLVT) | 4.6% |
-| routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; 0 violations |
-| standard-cell power | 19.7 mW at most from release 1.1 (`cell_power_mw`, workload at TT) | 24.70 mW at release 1.0 (p15); 16.79 mW at 1.1 in p22's sign-off run (estimate) | not run for 1.1 |
-| static IR drop | 2% per rail | VDD 1.31%, VSS 1.50% | passes (VDD 1.31%, VSS 1.50%) |
+| size | 86,000 cells planned (the requirements estimated about 48,000); 172,000 at most | 82,234 cells at synthesis, 81,881 by the size check | 2 cells changed (0.002%, at most 3%) |
+| outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 58.2% final | same outline |
+| SLVT share | 25% of cells at most | 5.3% (91,336 LVT, 4,624 RVT, 5,380 SLVT) | 5.3% |
+| routing | no overflow, no violation, no signal above M7 | 0 overflow, 0 violations, none above M7 | 162 fill nets rerouted; 0 violations, none above M7 |
+| standard-cell power | 19.7 mW at most (`cell_power_mw`, workload at TT) | 16.79 mW (clock network 5.05 mW) | 16.79 mW |
+| static IR drop | 2% per rail | VDD 1.31%, VSS 1.50% | VDD 1.31%, VSS 1.50% |
 | scan | 8 chains, shift on the final netlist | 7 chains of 1,702 or 1,703 flops on `clk`, 136 on `cfg_clk`; shift passes | shift passes |
 | reset | no control output unknown after reset | four-state simulation passes on the final netlist | passes |
-| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | same RTL |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in p18 (p15: 28 of 30) | 30 of 30, 20 of 20 in p18 |
+| coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | same RTL |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (18 of 20 by the bench alone) | same RTL and draw |
 | RTL match | final netlist equal to the RTL | equiv and rtl pass | equiv and rtl pass |
 
 ## Build
@@ -214,9 +192,9 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
   at every output that remap reads, given remap's two rules that a pick needs an offer and a take
   needs a pick, as remap's code states them (SymbiYosys, 19 minutes). Without the first rule the
   proof fails, as it must. A lane in SETUP is never picked, so its moved offer is never read.
-  Mutants 91 and 93 survive the locked bench and are caught by the extra bench
-  `tests/bench/skr_order_tb.sv`: with it, sign-off's mutation run on `f8c5ca3` catches 30 of 30 and
-  19 of 20 in control (17 of 20 by the locked bench alone).
+  Mutant 91 survives the design's bench and is caught by the extra bench
+  `tests/bench/skr_order_tb.sv`: with it, the mutation run of p22's sign-off at `a769fcd` catches
+  30 of 30 and 19 of 20 in control (18 of 20 by the design's bench alone).
 - Gated and ungated clock paths part at the clock port, since the tree builder gives the gates a
   tree of their own, so the 5% derates get no reconvergence credit between gated and ungated
   registers. This left p20 at -58.5 ps on the global routes and -90.4 ps on the extracted routes
@@ -225,8 +203,9 @@ the ECO revision, so the project has its own scripts. Each has a case on which i
   gates on the register tree was tried in p19 and did not fit (run record).
 - The tree stage judges clock slew on the placement estimate. Most leaves route within a few ps
   of it, but leaves that straddle the KCC macros read up to twice it in p21 (69.4 ps at SS for
-  35.4 ps), so it now splits such leaves at the macros. Whether that holds the 60 ps limit at TT
-  rests on run p22, and no margin for other routed outliers is built in.
+  35.4 ps), so it now splits such leaves at the macros. p22 reads 43.2 ps at TT against the 60 ps
+  limit, but the stage builds in no margin for other routed outliers, and a new placement can
+  bring some.
 - The ECO fill-pin step routes the 162 fill nets in a window with every other net held as fixed
   wires. Its router left 21 violations there on p21's base, and further rounds route the fill
   nets of each marker again; on a base where three rounds do not clear the window, the step
@@ -246,6 +225,7 @@ Each release is named by the commit that was signed off for it.
 | release | commit | base revision | ECO revision | what changed |
 |---|---|---|---|---|
 | 1.0 | `1585d0c` | run p15 | run e03 | first sign-off of both revisions |
+| 1.1 | `a769fcd` | run p22 | run e06 | three RTL defects repaired (stolen miss tag, fill lost at a core reset, separate-guard rate); 63 more clock gates; new layout of both revisions |
 
 Release 1.0 ships the base revision of run p15 and the ECO revision of run e03, made by `make
 signoff` from a clean checkout of `2664253`, and signed off with `signoff run --release` on each
@@ -253,3 +233,10 @@ configuration (SIGNOFF PASS, 30 and 31 checks passed, `runs/p15-clean-checkout.r
 hand-off views are those that `make handoff` writes from the same databases. Nothing was pending.
 Runs p17 and p18 signed off the later commits `0e8fc2b` and `428ed18`, whose RTL, constraints and
 flow are those of 1.0 and whose bench catches the two mutants that survived at 1.0.
+
+Release 1.1 ships the base revision of run p22 and the ECO revision of run e06. Run p20 made the
+synthesis and placement from an empty build folder, and p22 the stages from the clock tree on;
+`make signoff` at `a769fcd` found each of those stages up to date by the content of its inputs
+and signed both revisions off, and `signoff run --release` passed on each configuration (30 and
+31 checks passed, `runs/p21-clock-slew.rst`). Nothing was pending. The hand-off views are those
+that `make handoff` writes from the same databases.
