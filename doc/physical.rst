@@ -180,8 +180,10 @@ Clock plan
 ----------
 
 ``clk`` and ``cfg_clk`` each get their own tree from pins next to each other on the north edge.
-Flops and clock buffers are LVT. Clock gates are the RTL's own ``skr_clock_gate`` instances
-(``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``). Until the tree is built, placement and timing
+Flops and clock buffers are built LVT, and the routed repair may swap some of them to other
+flavours (below). Clock gates are the RTL's own ``skr_clock_gate`` instances
+(``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``); the tree stage's driver sizing may make a
+gate larger (three ``ICGx3_ASAP7_75t_R`` in run p22). Until the tree is built, placement and timing
 use ideal clocks, and port budgets count from the clock's ideal edge.
 
 The trees are built by ``clock_tree_synthesis`` from BUFx4, BUFx8 and BUFx12 (LVT), with sink
@@ -219,7 +221,8 @@ default of 51 ohm/um is that of the lowest layers and clock nets route on M4 to 
   leaves that joined registers across the KCC macros read 35 ps on the estimate and up to
   69.4 ps at SS on the routes, where the median leaf reads within 1 ps of its estimate. A net on
   a port, or driven from the port's net, is never split, since its twin or moved driver would
-  lengthen the port's own net.
+  lengthen the port's own net. In run p22 the stage sized 118 drivers and split 22 nets on their
+  bound and 36 at macros, and sign-off read 43.2 ps at TT on the routed layout.
 * ``cfg_clk`` drives about 140 flops and ``clk`` about 11,900, so the ``cfg_clk`` tree comes out
   some 230 ps shorter. A chain of BUFx4 between the ``cfg_clk`` port and its tree delays it to the
   ``clk`` tree's mean register arrival at SS (``flow/balance.tcl``), so the paths between the two
