@@ -187,3 +187,29 @@ At a release the design's bench binds alone, which catches 30 of 30 mutants and 
 control; the extra bench catches mutant 91 as well. ``make handoff`` then wrote the views of both
 revisions from p22's and e06's databases, each timing view in a session of its own (the slow
 view gives ``pair_valid`` 804 ps from the clock, the fast view 474 ps).
+
+Rebuild from an empty build folder (p23)
+----------------------------------------
+
+To show that the signed-off databases rebuild from the committed files, a clean clone of
+``a769fcd`` ran ``make flow-final eco-final THREADS=12`` from an empty build folder (run p23).
+Every stage's database and netlist equal p22's and e06's byte for byte: ``synth.v``,
+``floorplan.odb``, ``scan.odb``, ``place.odb``, ``cts.odb``, ``grt.odb``, ``route.odb``,
+``eco.odb``, ``repair.odb``, ``final.odb`` and ``final.v`` of the base, ``pair_output.odb``,
+``final.odb`` and ``final.v`` of the ECO revision. The GDS files differ only in the dates of their
+191 library and structure headers: with those fields blanked, a scratch script gave equal hashes.
+
+=========  ======  =========  ======
+stage      s       stage      s
+=========  ======  =========  ======
+synth      84      grt        202
+floorplan  10      drt        4,147
+scan       8       eco        157
+pdn        72      repair     898
+place      (1)     finish     26
+cts        1,536   ECO steps  943
+=========  ======  =========  ======
+
+(1) The placement was held stopped for about 44 minutes while the release runs used the cores,
+so its 2,900 s of wall time do not measure it.
+

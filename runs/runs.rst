@@ -46,6 +46,7 @@ p22  d94a5ef  global route  -42.6     -6.42     5.6   0              25,119    8
 p22  d94a5ef  extracted     -84.3     -16.73    -1.5  0         0              82,250
 p22  d94a5ef  repair swaps  +2.3      0         2.1   0         0              82,250
 p22  d94a5ef  sign-off      +2.3      0         2.1   0         0              82,234
+p23  d94a5ef  rebuild       +2.3      0         2.1   0         0              82,234
 ===  =======  ============  ========  ========  ====  ========  ===  ========  =======
 
 From p09 on, slack is with propagated clocks after the tree, at SS and FF together, and area is
@@ -72,8 +73,9 @@ was made from an empty build folder at 12 threads; its hold figures after the tr
 SS together, and its last row is the routed repair's own figure after its swaps
 (``p20-defect-repairs.rst``). p21 and p22 redo the flow from the tree stage on p20's placement,
 each with a change to the clock slew work of that stage; p21's sign-off fails only the clock
-slew limit and the record, and p22 is signed off as release 1.1 at ``a769fcd``
-(``p21-clock-slew.rst``).
+slew limit and the record, and p22 is signed off as release 1.1 at ``a769fcd``. p23 rebuilt
+``a769fcd`` from an empty build folder, and its databases equal p22's byte for byte, so its row
+repeats p22's sign-off figures (``p21-clock-slew.rst``).
 
 Empty cells were not measured at that stage. At global route the worst slack is -1,302.5 ps in p03
 and -231.6 ps in p06. Run p05 redrew only the grid of p03's placement, to measure IR drop.

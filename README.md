@@ -239,4 +239,7 @@ synthesis and placement from an empty build folder, and p22 the stages from the 
 `make signoff` at `a769fcd` found each of those stages up to date by the content of its inputs
 and signed both revisions off, and `signoff run --release` passed on each configuration (30 and
 31 checks passed, `runs/p21-clock-slew.rst`). Nothing was pending. The hand-off views are those
-that `make handoff` writes from the same databases.
+that `make handoff` writes from the same databases. Run p23 rebuilt both revisions from a clean
+clone of `a769fcd` with an empty build folder (`make flow-final eco-final THREADS=12`): every
+database and netlist equals p22's and e06's byte for byte, and the GDS files differ only in the
+dates of their headers.
