@@ -112,11 +112,12 @@ slack check covers those paths with the other port paths.
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` may be asserted and released at any time. Each is synchronised in its
-own domain through two flops, so a reset takes effect two to three cycles after the pin changes,
-and the handshake outputs change only after clock edges. Each reset pin must stay low for at least
-three cycles of its own clock. Both resets are together when both pins are low at the same time
-for at least four ``cfg_clk`` cycles.
+``rst_n`` and ``cfg_rst_n`` are each synchronised in their own domain through two flops, so a
+reset takes effect two to three cycles after the pin changes, and the handshake outputs change
+only after clock edges. Each reset pin must stay low for at least three cycles of its own clock.
+Both resets are together when both pins are low at the same time for at least four ``cfg_clk``
+cycles. Otherwise ``rst_n`` must be high while ``cfg_rst_n`` is low and at the first two ``clk``
+edges after ``cfg_rst_n`` rises.
 
 * ``rst_n`` alone resets the core. Requests in flight are dropped and give no pair. After ``rst_n``
   rises, ``req_ready`` and ``fill_ready`` stay low for 258 cycles, the two synchroniser edges and

@@ -381,7 +381,9 @@ and guard translations fall in one bank waits one cycle in RM for the second rea
 Every step carries its lane and a sequence number. A translation miss, seen at PA, cancels the
 younger steps of that lane in SP, RM and PT, and restores the lane's loop state from the copy kept
 for the missing step. The lane waits for the forwarded fill and then repeats the step, while the
-other lanes go on.
+other lanes go on. The lane keeps the translation that the fill returns but none that the missing
+step read, so the repeat reads the PTC again for the other translation. It misses again if a fill
+has since written that entry (an identifier equal in bits 9:0, its own fill included).
 
 The sequencer grants a lane's translation miss only when the free tags exceed what the lookups in
 flight can still claim, so that a new tag could be taken for it in that cycle. A lane whose identifier is already outstanding may therefore stay ungranted for some cycles.
@@ -392,10 +394,11 @@ raised in that cycle takes its tag in a later cycle than the layout miss.
 A lane resumes at a fixed edge after its fill. Take a lane whose translation miss was accepted at
 ``miss_*`` and which waits for the fill, and a successful translation fill for that miss accepted
 at edge f (``fill_valid && fill_ready``). The repeated step's pair is then accepted at edge f + 8,
-provided that no other lane offers a step from f to f + 8 and ``pair_ready`` stays high. This holds
-for every lane. Unlike the other figures here, this one was taken from the RTL after freeze, with
-level-0 requests, and not from the plan. So were the rule above on layout misses and the order in
-which tags are taken and drained (Misses and fills).
+provided that no other lane offers a step from f to f + 8, ``pair_ready`` stays high and the
+repeated step misses no other translation. This holds for every lane. Unlike the other figures
+here, this one was taken from the RTL after freeze, with level-0 requests, and not from the plan.
+So were the rule above on layout misses and the order in which tags are taken and drained (Misses
+and fills).
 
 Misses and fills
 ----------------
@@ -459,7 +462,9 @@ AXI4-Lite access accepted at those two edges after ``cfg_rst_n`` falls may get n
 the reset ends it.
 
 Each reset pin must stay low for at least three cycles of its own clock. Both resets are together
-when both pins are low at the same time for at least four ``cfg_clk`` cycles.
+when both pins are low at the same time for at least four ``cfg_clk`` cycles. Otherwise ``rst_n``
+must be high while ``cfg_rst_n`` is low and at the first two ``clk`` edges after ``cfg_rst_n``
+rises.
 
 * ``rst_n`` alone: the core is reset. Requests in flight are dropped and give no pair. The core
   leaves reset at the second ``clk`` edge after ``rst_n`` rises, when the release has passed the

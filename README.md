@@ -22,18 +22,8 @@ The specification is in `doc/`: `spec.rst` (function, formats, pipeline, units),
 ## Status
 
 Release 1.1 is signed off: both revisions give SIGNOFF PASS, and nothing is pending. Its RTL
-repairs three defects that showed at the ports, and holds the clock gating of the power work
-(8,466 of 12,054 flops behind 80 clock gates):
-
-- a lane's translation miss could take a miss tag that a lookup in flight had reserved, so a
-  layout miss was never sent and its request never ended, or a tag was sent twice;
-- a fill accepted at the second `clk` edge after `rst_n` fell was lost, and its tag held until
-  both resets were asserted together;
-- with separate guard keys the block completed 882 requests in 3,000 cycles where the data and
-  guard translations of a request share a PTC bank, against one every three cycles.
-
-The bench has a test of each, seen to fail before the repair, and the separate-guard rate is now
-a figure of the bench (333 per 1,000 cycles, the specification's goal).
+repairs three defects that showed at the ports (RTL freeze, below), and holds the clock gating of
+the power work (8,466 of 12,054 flops behind 80 clock gates).
 
 Run p20 laid the base revision out from an empty build folder (`runs/p20-defect-repairs.rst`).
 Runs p21 and p22 repeat it from the tree stage, each with a change to the clock slew work of that
@@ -74,7 +64,7 @@ respect.
 | fill pins | west edge, northern half | west edge, northern half | western half of the north edge |
 | first pair latency | 12 cycles at most | 11 cycles (bench) | same RTL |
 | signature requests | 500 per 1,000 cycles | 500 (bench) | same RTL |
-| separate-guard requests | 333 per 1,000 cycles (one every three cycles), data and guard translations in one PTC bank | 333 (bench; 294 before the repair) | same RTL |
+| separate-guard requests | 333 per 1,000 cycles (one every three cycles), data and guard translations in one PTC bank | 333 (bench) | same RTL |
 | segment pairs | 1,000 per 1,000 cycles | 1,000 (bench) | same RTL |
 | size | 86,000 cells planned (the requirements estimated about 48,000); 172,000 at most | 82,234 cells at synthesis, 81,881 by the size check | 2 cells changed (0.002%, at most 3%) |
 | outline | 300.24 x 150.12 um | 300.24 x 150.12 um, utilisation 58.2% final | same outline |
